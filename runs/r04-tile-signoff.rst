@@ -57,3 +57,24 @@ Rebuild with the committed scripts
 ----------------------------------
 
 The tile was then rebuilt from synthesis with the committed stage scripts and a hold margin of 14 ps, including the ECO stage, and sign-off ran every check again on ``final.odb`` and ``final.gds``. All checks passed except ``record``, since ``runs/signoff.csv`` has no row yet, so the verdict is still SIGNOFF FAIL. Setup was +14.4 ps at SS, hold +17.4 ps at SS and +8.3 ps at FF, static IR drop 0.284%, 30,915 placed cells of 4,143.4 um2 at 58.2% utilization, DRC and router violations 0. The accumulate loop had 76.0 ps of slack after extraction. In a scratch run with grounded wires on all 978 free M6 corridor tracks (review case P3), setup fell to +13.6 ps and the loop to +73.5 ps. That loading is not yet a stage of the flow.
+
+Recorded run
+------------
+
+``signoff run signoff/tiv_tile.toml --record -j 4`` then ran on the same database with the stronger cases and testbench stimulus of the next commit (the boundary case for the veto threshold at large slopes, exact seed counts after core reset pulses at every slot cycle, a strong home seed on every invalid lane). It ended with SIGNOFF PASS: 26 checks passed, and frozen, macros, antenna, rebuilt, levels, goals, faults and record had nothing to judge, the last because it wrote the 14 figures of ``runs/signoff.csv``. The run took 20 minutes on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup, hold (FF)
+     - +14.4 ps, +8.3 ps
+   * - power on the workload at TT
+     - 3.00 mW
+   * - mutants
+     - 29 of 30 (bar 85%), 19 of 20 in control logic (bar 70%)
+   * - coverage
+     - passed (at least 90% of lines and branches)
+
+The two surviving mutants are in the window tracking of ``tiv_cone_sum`` (``any_window`` stuck at 1 in the low-half select, and ``window_seen & ~sum_first`` stuck at 0), where the window of a crossing is one contiguous run of cycles, so the two cases these mutants change do not occur at the tile's pins.

@@ -2,8 +2,8 @@ module tiv_top_tb;
 
   import tiv_pkg::*;
 
-  localparam int MAX_CROSSINGS = 1024;
-  localparam int MAX_CASES = 128;
+  localparam int MAX_CROSSINGS = 1536;
+  localparam int MAX_CASES = 160;
   localparam int CASE_LINES = SECTORS * WINDOW_CYCLES * LINKS;
   localparam int SLOT_LINES = SECTORS * SEEDS;
   localparam int LANES_TOTAL = SECTORS * LINKS;
@@ -660,6 +660,9 @@ module tiv_top_tb;
                                    + slot_cycle * LINKS + lane % 2];
         valid[lane] = line[WORD_BITS];
         words[lane*WORD_BITS +: WORD_BITS] = line[WORD_BITS-1:0];
+
+        // an invalid lane carries a strong home seed, which must never be stored
+        if (!valid[lane]) words[lane*WORD_BITS +: WORD_BITS] = {14'h3FFF, 11'(lane * 24 - 384), 10'd0, 10'd0, 3'd5};
       end
       if (slot_class == CROSSING_NOT && link_mode == LINKS_COUNTED) expected[CNT_DROPPED] += $countones(valid);
     end
@@ -1341,10 +1344,10 @@ module tiv_top_tb;
 
   task automatic run_boundary();
     string names [$] = '{"boundary_default", "boundary_extreme", "boundary_noseed", "boundary_zero", "boundary_window",
-                         "boundary_veto"};
+                         "boundary_veto", "boundary_slope"};
     int id;
     int errors_before;
-    watchdog_cycles = 8000;
+    watchdog_cycles = 16000;
     start_slots();
     foreach (names[k]) begin
       errors_before = errors;
@@ -1360,13 +1363,13 @@ module tiv_top_tb;
 
   task automatic run_sectors();
     string names [$] = '{"boundary_default", "boundary_extreme", "boundary_noseed", "boundary_zero", "review",
-                         "boundary_window", "boundary_veto"};
+                         "boundary_window", "boundary_veto", "boundary_slope"};
     int id;
     int moved;
     int first;
     bit good;
     longint last_slot;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     start_slots();
     foreach (names[k]) begin
       load_case(names[k], id);
@@ -1639,12 +1642,10 @@ module tiv_top_tb;
         end
       end
     end
-    seen_before = crossings_seen;
-    wait (crossings_seen > seen_before);
     disable_soon("reset_core disable after the pulses");
     wait_idle("reset_core drain after the pulses");
     check_counters("reset_core after the pulses");
-    $display("reset_core: core reset pulses of one cycle and of less at every slot cycle, a crossing left after each");
+    $display("reset_core: core reset pulses of one cycle and less at every slot cycle, seed counts exact after each");
   endtask
 
   task automatic run_reset_apb();

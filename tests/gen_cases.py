@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import math
 import random
 import sys
@@ -29,10 +30,11 @@ ZERO = model.Config(0, 0, 0, 0, 0, 0, 0)
 REVIEW = replace(RESET, r_sig2=26 * 26, r_iso2=102 * 102)
 
 # ISO above zero vetoes, so any track that a window edge wrongly takes into the annulus sum shows
+# both radii and the next d2 above each are sums of two squares in several ways (3649, 3650, 32929, 32930)
 WINDOW = model.Config(
     seed_pt_min=40,
-    r_sig2=12 * 12,
-    r_iso2=40 * 40,
+    r_sig2=3649,
+    r_iso2=32929,
     dz=0,
     veto_a=0,
     veto_b=0,
@@ -49,6 +51,9 @@ VETO = model.Config(
     veto_b=0xFF,
     pick_phi=200,
 )
+
+# a slope below one reaches the high bits of SIG x VETO_B[3:0] at the threshold
+SLOPE = replace(VETO, veto_a=0x1555, veto_b=0x0F)
 
 # radii at exact squares, so that random tracks can land on the cone edges
 WORKLOAD = model.Config(
@@ -495,6 +500,33 @@ def neighbours(z0):
     return [flip(z0, bit) for bit in range(10)] + steps
 
 
+def rim(rng, radius2, beyond):
+    across = rng.randint(-math.isqrt(radius2), math.isqrt(radius2))
+    along = math.isqrt(radius2 - across * across) + beyond
+    along = along if rng.random() < 0.5 else -along
+    return (across, along) if rng.random() < 0.5 else (along, across)
+
+
+@functools.lru_cache(maxsize=None)
+def band(low, high):
+    reach = math.isqrt(high)
+    return [
+        (deta, dphi)
+        for deta in range(-reach, reach + 1)
+        for dphi in range(-reach, reach + 1)
+        if low < deta * deta + dphi * dphi <= high
+    ]
+
+
+# every point at the largest d2 up to a radius, or at the smallest d2 beyond it
+@functools.lru_cache(maxsize=None)
+def ring(radius2, beyond):
+    d2 = radius2 + 1 if beyond else radius2
+    while not band(d2 - 1, d2):
+        d2 += 1 if beyond else -1
+    return band(d2 - 1, d2)
+
+
 def cone_offset(rng, kind, config):
     inner = math.isqrt(config.r_sig2)
     outer = math.isqrt(config.r_iso2)
@@ -503,9 +535,34 @@ def cone_offset(rng, kind, config):
         "annulus": (inner + 1, -inner - 1, outer, -outer),
         "outside": (outer + 1, -outer - 1),
     }[kind]
-    if rng.random() < 0.5:
+    pick = rng.random()
+    if pick < 0.2:
         edge = rng.choice(edges)
         return (edge, 0) if rng.random() < 0.5 else (0, edge)
+
+    # on the last d2 inside or the first outside a radius, where any error in a square moves a track across
+    if pick < 0.45:
+        if kind == "signal":
+            return rng.choice(ring(config.r_sig2, False))
+        if kind == "annulus":
+            return rng.choice(ring(config.r_sig2, True) + ring(config.r_iso2, False))
+        return rng.choice(ring(config.r_iso2, True))
+
+    # d2 within 12 of a radius
+    if pick < 0.6:
+        if kind == "signal":
+            return rng.choice(band(config.r_sig2 - 12, config.r_sig2))
+        if kind == "annulus":
+            return rng.choice(band(config.r_sig2, config.r_sig2 + 12) + band(config.r_iso2 - 12, config.r_iso2))
+        return rng.choice(band(config.r_iso2, config.r_iso2 + 12))
+
+    # the last point inside or the first outside a radius, in any direction
+    if pick < 0.75:
+        if kind == "signal":
+            return rim(rng, config.r_sig2, 0)
+        if kind == "annulus":
+            return rim(rng, config.r_sig2, 1) if rng.random() < 0.5 else rim(rng, config.r_iso2, 0)
+        return rim(rng, config.r_iso2, 1)
     while True:
         deta = rng.randint(-outer - 20, outer + 20)
         dphi = rng.randint(-outer - 20, outer + 20)
@@ -520,9 +577,9 @@ def cone_offset(rng, kind, config):
             return deta, dphi
 
 
-def window_tile(rng, lead):
+def window_tile(rng, lead, strong):
     config = WINDOW
-    eta = rng.randint(-900, 900)
+    eta = rng.randint(-800, 800)
     phi = rng.randint(-40, 39)
     first = rng.randint(-512, 511)
     pick = rng.random()
@@ -534,22 +591,45 @@ def window_tile(rng, lead):
         second = rng.randint(-512, 511)
     count = POSITIONS if rng.random() < 0.7 else rng.randint(9, POSITIONS - 1)
 
-    def member(kind, z0):
+    def member(kind, z0, pt=None):
         deta, dphi = cone_offset(rng, kind, config)
+        return track(pt or rng.randint(1, 300), eta + deta, phi + dphi, z0, rng.randint(0, 7))
+
+    # an eta difference beyond 1023 or a phi difference beyond 511, which a lost high bit would bring near
+    def far(z0):
+        deta = rng.randint(-5, 5)
+        dphi = rng.randint(-5, 5)
+        if rng.random() < 0.5:
+            deta = 1024 + rng.randint(0, min(40, -1 - eta)) if eta < 0 else -1024 - rng.randint(0, min(40, eta))
+        else:
+            dphi = 512 + rng.randint(0, min(40, -1 - phi)) if phi < 0 else -512 - rng.randint(0, min(40, phi))
         return track(rng.randint(1, 300), eta + deta, phi + dphi, z0, rng.randint(0, 7))
 
-    # in-window tracks are never in the annulus, so both seeds have ISO = 0
+    # one window may hold a single annulus track of pT 1, which vetoes its seed at ISO = 1 and lets any error
+    # that moves it out of the annulus show, while the other window holds no annulus track at all
     words = [track(lead, eta, phi, first), track(lead - rng.randint(1, 200), eta, phi, second)]
+    if second != first and rng.random() < 0.5:
+        words.append(member("annulus", rng.choice((first, second)), 1))
     for z0 in sorted({first, second}):
         for _ in range(rng.randint(0, 3)):
-            words.append(member(rng.choices(("signal", "outside"), (4, 1))[0], z0))
+            kind = rng.choices(("signal", "outside", "far"), (3, 2, 1))[0]
+            words.append(far(z0) if kind == "far" else member(kind, z0))
 
-    # tracks just outside the windows, many a single z0 bit away from a seed
-    outside = [z0 for z0 in neighbours(first) + neighbours(second) if z0 not in (first, second)]
+    # tracks just outside the windows, many a single z0 bit away from a seed, with one to three such bits a tile
+    bits = rng.sample(range(10), rng.randint(1, 3))
+    nearby = [flip(z0, bit) for z0 in (first, second) for bit in bits]
+    if rng.random() < 0.3:
+        nearby += [z0 + step for z0 in (first, second) for step in (-2, -1, 1, 2) if -512 <= z0 + step <= 511]
+    outside = [z0 for z0 in nearby if z0 not in (first, second)]
+    if not outside:
+        outside = [z0 for z0 in neighbours(first) if z0 not in (first, second)]
+
+    # only the strong tiles reach the output, so elsewhere an error shows through the annulus sum alone
+    weights = (9, 9, 2) if strong else (1, 9, 1)
     while len(words) < count:
-        z0 = rng.choice(outside) if rng.random() < 0.8 else rng.randint(-512, 511)
+        z0 = rng.choice(outside) if rng.random() < 0.9 else rng.randint(-512, 511)
         if z0 not in (first, second):
-            words.append(member(rng.choices(("signal", "annulus", "outside"), (9, 9, 2))[0], z0))
+            words.append(member(rng.choices(("signal", "annulus", "outside"), weights)[0], z0))
     words = words[:count]
     rng.shuffle(words)
     return spread(words, sorted(rng.sample(range(POSITIONS), count)))
@@ -558,51 +638,59 @@ def window_tile(rng, lead):
 def window_crossings(rng):
     config = WINDOW
     crossings = []
-    for _ in range(12):
+    for _ in range(32):
         strong = set(rng.sample(range(SECTORS), model.OUTPUT_WORDS // model.SEEDS))
         sectors = {
-            sector: window_tile(rng, rng.randint(9000, 12000) if sector in strong else rng.randint(1000, 2500))
+            sector: window_tile(rng, rng.randint(9000, 12000) if sector in strong else rng.randint(1000, 2500),
+                                sector in strong)
             for sector in range(SECTORS)
         }
         tile_slots, _ = evaluate(config, crossing(sectors))
         for slots in tile_slots:
-            if any(not slot.present or slot.iso for slot in slots):
-                raise AssertionError("a window tile lost a seed or has ISO above zero")
-        crossings.append(expect_survivors(config, crossing(sectors), SECTORS * model.SEEDS))
+            if not all(slot.present for slot in slots) or sorted(slot.iso for slot in slots) not in ([0, 0], [0, 1]):
+                raise AssertionError("a window tile lost a seed or has ISO other than 0 and 1")
+        crossings.append(crossing(sectors))
     return crossings
 
 
 def split_pt(total, parts):
+    if not parts:
+        return []
     share = [total // parts] * parts
     share[0] += total - sum(share)
     return share
 
 
-def veto_tile(rng):
-    config = VETO
+def veto_tile(rng, config, ranges):
     eta = rng.randint(-700, 700)
     phi = rng.randint(-190, -100)
     centres = (rng.randint(-400, -200), rng.randint(100, 400))
     excess = rng.sample((0, 1), 2)
 
-    # SIG up to 12000, so that ISO at the threshold still fits the tile
+    # SIG drawn evenly in its logarithm, and drawn again until ISO at the threshold fits the tile
     while True:
-        sigs = [int(math.exp(rng.uniform(math.log(60), math.log(12000)))) for _ in centres]
-        extras = [rng.randint(0, min(1, sig // 60)) for sig in sigs]
+        sigs = [int(math.exp(rng.uniform(math.log(low), math.log(high)))) for low, high in ranges]
+        caps = [min(sig, PT_MAX) for sig in sigs]
+        lower = rng.randint(0, 1)
+        seed_pts = [0, 0]
+        seed_pts[lower] = rng.randint(config.seed_pt_min + 1, min(caps[lower], caps[1 - lower] - 1))
+        seed_pts[1 - lower] = rng.randint(seed_pts[lower] + 1, caps[1 - lower])
+        signal_parts = [-(-(sig - pt) // PT_MAX) for sig, pt in zip(sigs, seed_pts)]
         isos = [threshold(sig, config) + e for sig, e in zip(sigs, excess)]
-        parts = [-(-iso // PT_MAX) for iso in isos]
-        if 2 + sum(extras) + sum(parts) <= POSITIONS:
+        annulus_parts = [-(-iso // PT_MAX) for iso in isos]
+        if 2 + sum(signal_parts) + sum(annulus_parts) <= POSITIONS:
             break
 
+    # either window may hold seed rank 1, whatever its SIG
     words = []
-    for z0, sig, extra, iso, count in zip(centres, sigs, extras, isos, parts):
-        signal = [rng.randint(1, (sig - config.seed_pt_min) // 2) for _ in range(extra)]
-        words.append(track(sig - sum(signal), eta, phi, z0))
-        for pt in signal:
+    for z0, sig, seed_pt, signal_count, iso, annulus_count in zip(centres, sigs, seed_pts, signal_parts, isos,
+                                                                  annulus_parts):
+        words.append(track(seed_pt, eta, phi, z0))
+        for pt in split_pt(sig - seed_pt, signal_count):
             words.append(track(pt, eta + rng.randint(-200, 200), phi - 120, z0 + rng.randint(-config.dz, config.dz)))
 
         # both deltas at 255 or beyond, d2 = 130050
-        for pt in split_pt(iso, count):
+        for pt in split_pt(iso, annulus_count):
             deta = rng.choice((255, 256, rng.randint(257, 320)))
             words.append(track(
                 pt,
@@ -614,11 +702,10 @@ def veto_tile(rng):
     return words
 
 
-def veto_crossings(rng):
-    config = VETO
+def veto_crossings(rng, config, ranges):
     crossings = []
     for _ in range(4):
-        sectors = {sector: veto_tile(rng) for sector in range(SECTORS)}
+        sectors = {sector: veto_tile(rng, config, ranges) for sector in range(SECTORS)}
         tile_slots, _ = evaluate(config, crossing(sectors))
         for slots in tile_slots:
             limits = sorted(slot.iso - threshold(slot.sig, config) for slot in slots)
@@ -751,7 +838,8 @@ CASES = (
     ("boundary_zero", ZERO, zero_crossings),
     ("review", REVIEW, review_crossings),
     ("boundary_window", WINDOW, lambda: window_crossings(random.Random(3))),
-    ("boundary_veto", VETO, lambda: veto_crossings(random.Random(4))),
+    ("boundary_veto", VETO, lambda: veto_crossings(random.Random(4), VETO, ((60, 12000), (60, 12000)))),
+    ("boundary_slope", SLOPE, lambda: veto_crossings(random.Random(5), SLOPE, ((4096, 100000), (60, 8000)))),
 )
 
 

@@ -22,6 +22,7 @@ CASE_NAMES = (
     "review",
     "boundary_window",
     "boundary_veto",
+    "boundary_slope",
 )
 
 
