@@ -141,7 +141,7 @@ TOP_VIEWS := $(TOP_BUILD)/views
 TILE_DB ?= build/tiv_tile/placed.odb
 
 .PHONY: top-synth top-views top-floorplan top-scan top-pdn top-global top-stitch top-place \
-	top-cts top-global-route top-check-floorplan top-ci
+	top-cts top-global-route top-route top-final top-gds top-picture top-check-floorplan top-ci
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -152,6 +152,10 @@ top-stitch: $(TOP_BUILD)/stitch.odb
 top-place: $(TOP_BUILD)/placed.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-global-route: $(TOP_BUILD)/global_route.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.odb
+top-gds: $(TOP_BUILD)/final.gds
+top-picture: $(TOP_BUILD)/top.png
 
 # synthesis needs no tile views, since the tiles are black boxes
 $(TOP_BUILD)/synth.v: flow/tiv_top/config.mk flow/tiv_top/canonicalize.tcl designs/tiv_top.json $(TOP_RTL) constraints/tiv_top_func.sdc
@@ -199,12 +203,43 @@ $(TOP_BUILD)/stitch.odb: $(TOP_BUILD)/global.odb flow/scripts/top_scan_stitch.tc
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/stitch.odb flow/scripts/top_place.tcl $(TOP_REPORTS) $(TOP_SETTINGS)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/place.log flow/scripts/top_place.tcl
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb flow/scripts/top_cts.tcl $(TOP_VIEWS)/tiv_tile_ff.lib $(TOP_REPORTS) $(TOP_SETTINGS)
+# the registers' tree and the tiles' tree are built in two sessions
+$(TOP_BUILD)/register_tree.odb: $(TOP_BUILD)/placed.odb flow/scripts/top_register_tree.tcl $(TOP_SETTINGS)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/register_tree.log flow/scripts/top_register_tree.tcl
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/register_tree.odb flow/scripts/top_cts.tcl $(TOP_VIEWS)/tiv_tile_ff.lib $(TOP_REPORTS) $(TOP_SETTINGS)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/cts.log flow/scripts/top_cts.tcl
 
 # global route only: detailed routing waits for a global route without overflow
 $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb flow/scripts/top_global_route.tcl $(TOP_REPORTS) $(TOP_SETTINGS)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/global_route.log flow/scripts/top_global_route.tcl
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/scripts/top_route.tcl $(TOP_REPORTS) $(TOP_SETTINGS)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/route.log flow/scripts/top_route.tcl
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/route.odb \
+		flow/scripts/top_final.tcl $(TOP_REPORTS) $(TOP_SETTINGS)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/final.log flow/scripts/top_final.tcl
+
+# the tiles' own GDS replaces their abstracts in the stream
+TOP_LAYOUT_TECH := $(TOP_BUILD)/objects/klayout.lyt
+TILE_GDS ?= build/tiv_tile/final.gds
+
+$(TOP_LAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_VIEWS)/tiv_tile.lef
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(TOP_VIEWS)/tiv_tile.lef \
+		--reference-dir $(TOP_BUILD)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_LAYOUT_TECH) $(TILE_GDS) flow/scripts/stream.py flow/scripts/check_gds.py
+	/usr/bin/time -f '%e s elapsed' klayout -zz -rd top=tiv_top -rd def_file=$(TOP_BUILD)/final.def \
+		-rd libraries="$(CELL_GDS) $(TILE_GDS)" -rd tech=$(TOP_LAYOUT_TECH) -rd out_file=$@ -r flow/scripts/stream.py \
+		2>&1 | tee $(TOP_BUILD)/logs/gds.log
+	klayout -zz -rd gds=$@ -rd top=tiv_top -rd log=$(TOP_BUILD)/logs/gds.log -r flow/scripts/check_gds.py \
+		2>&1 | tee $(TOP_BUILD)/logs/gds_check.log
+
+$(TOP_BUILD)/top.png: $(TOP_BUILD)/final.gds flow/scripts/picture.py
+	klayout -zz -rd gds=$< -rd png=$@ -r flow/scripts/picture.py
 
 top-check-floorplan: $(TOP_BUILD)/placed.odb
 	DB=$(TOP_BUILD)/placed.odb openroad -exit -no_init -threads 1 scripts/check_top_floorplan.tcl
@@ -230,11 +265,11 @@ ci-model:
 	python3 tests/test_model.py > $(CI_LOGS)/model.log 2>&1; echo $$? > $(CI_LOGS)/model.status
 
 ci-bench-tile:
-	signoff run signoff/tiv_tile.toml -j 3 --only lock,design,bench,mutants --out build/signoff/tiv_tile.ci \
+	signoff run signoff/tiv_tile.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/tiv_tile.ci \
 		> $(CI_LOGS)/bench-tile.log 2>&1; echo $$? > $(CI_LOGS)/bench-tile.status
 
 ci-bench-top:
-	signoff run signoff/tiv_top.toml -j 6 --only lock,design,bench,mutants --out build/signoff/tiv_top.ci \
+	signoff run signoff/tiv_top.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/tiv_top.ci \
 		> $(CI_LOGS)/bench-top.log 2>&1; echo $$? > $(CI_LOGS)/bench-top.status
 
 ci-flow-tile:
@@ -256,7 +291,7 @@ DB ?= $(call LATEST_DB,build/tiv_tile)
 TOP_DB ?= $(call LATEST_DB,$(TOP_BUILD))
 RTL_ROOT ?= .
 
-.PHONY: scan-sim top-scan-sim reset-xsim check-slvt top-check-slvt
+.PHONY: scan-sim top-scan-sim reset-xsim check-slvt top-check-slvt corridor-loading flat-timing
 
 scan-sim:
 	scripts/scan_shift_sim.sh tiv_tile $(TILE_NETLIST) $(TILE_CHAIN_LISTS) $(OWN_BUILD)/scan_tile
@@ -275,3 +310,20 @@ check-slvt:
 
 top-check-slvt:
 	DB=$(TOP_DB) openroad -exit -no_init -threads 1 scripts/check_slvt.tcl
+
+# the routed tile's setup with grounded wires on every free corridor track, read from ROUTED_TILE/final.odb
+ROUTED_TILE ?= build/tiv_tile
+
+corridor-loading:
+	DESIGN=tiv_tile BUILD_DIR=$(ROUTED_TILE) OUT=$(OWN_BUILD)/corridor_loading /usr/bin/time -f '%e s elapsed, %M kB peak' \
+		openroad -exit -no_init -threads 1 scripts/corridor_loading.tcl
+
+# tiv_top with the tile netlist and SPEF in every instance, one session for each mode and corner
+TOP_NETLIST ?= $(TOP_BUILD)/final.v
+TOP_SPEF ?= $(TOP_BUILD)/final.spef
+TILE_SPEF ?= build/tiv_tile/views/tiv_tile.spef
+OUT ?= $(OWN_BUILD)/flat
+
+flat-timing:
+	TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF) OUT=$(OUT) \
+		THREADS=$(THREADS) scripts/flat_timing.sh

@@ -168,7 +168,7 @@ The bound of the requirements is 60 cycles. With four seeds the total would be 5
 Verification
 ------------
 
-The reference model in ``model/`` computes the candidate slots of every tile and the twelve output words of every crossing from this specification, and ``tests/gen_cases.py`` writes the cases in ``tests/cases`` with the expected results. The testbench ``tb/tiv_top_tb.sv`` drives ``tiv_top`` through its ports only, and sign-off runs it under Verilator, once per run below. Every output is checked in every cycle: all twelve words and the tag of every processed crossing, zeros while ``cand_valid`` is low, every register read with ``apb_pslverr``, and ``apb_pready`` before every ``pclk`` edge. A model of the sequencer inside the testbench decides which crossings must be processed. Where the specification lets the crossing after an ``ENABLE`` change go either way, that crossing is accepted whole or absent, never partial. Counters are checked exactly through a snapshot whenever the engine is idle. The tile is tested where it stands, in all sixteen instances.
+The reference model in ``model/`` computes the candidate slots of every tile and the twelve output words of every crossing from this specification, and ``tests/gen_cases.py`` writes the cases in ``tests/cases`` with the expected results. The testbench ``tb/tiv_top_tb.sv`` drives ``tiv_top`` through its ports only, and sign-off runs it under Verilator, once per run below. Every output is checked in every cycle: all twelve words and the tag of every processed crossing, zeros while ``cand_valid`` is low, every register read with ``apb_pslverr``, and ``apb_pready`` before every ``pclk`` edge. A model of the sequencer inside the testbench decides which crossings must be processed. Where the specification lets the crossing after an ``ENABLE`` change go either way, that crossing is accepted whole or absent, never partial. Counters are checked exactly through a snapshot whenever the engine is idle. Every lane whose valid bit is low carries a track of pT 16383 at local phi 0, which would be a seed and must never be stored. The tile is tested where it stands, in all sixteen instances.
 
 .. list-table::
    :header-rows: 1
@@ -178,13 +178,13 @@ The reference model in ``model/`` computes the candidate slots of every tile and
    * - ``test=workload``
      - 300 crossings back to back at full load, tags wrapping, counters against the case, ``FIGURE latency_cycles`` and ``FIGURE crossing_interval_cycles``
    * - ``test=boundary``
-     - the boundary cases, reconfigured between them the way software must
+     - seven cases, reconfigured between them the way software must: ties, saturation and the radius and home-range edges at the reset and the extreme configuration, no seed, all registers zero, the z0 window edges with tracks on the last d2 inside and the first d2 outside each radius and others one z0 bit or one or two counts outside a window, the veto threshold with ISO at it and one above at ``VETO_B`` = 255, and the same at ``VETO_B`` = 15 with SIG up to 100,000
    * - ``test=sectors``
      - the boundary and review crossings moved to each of the sixteen sectors
    * - ``test=review``
      - R1, R2, R11, the overlap case P1 and the radius edges, one line per finding
    * - ``test=reset_core``
-     - ``rst_n`` alone in mid-traffic and as a four-cycle pulse, counter reads refused during it, an access in the first ``pclk`` cycle after it, the first crossing after each reset with tag 0
+     - ``rst_n`` alone in mid-traffic and as a four-cycle pulse, counter reads refused during it, an access in the first ``pclk`` cycle after it, the first crossing after each reset with tag 0, then pulses of one cycle and of less than one cycle at every slot cycle of a crossing in flight, each followed by two crossings and an exact read of ``SEEDS_FOUND`` and ``SEEDS_VETOED``
    * - ``test=reset_apb``
      - ``presetn`` alone in mid-traffic with a read waiting through it, the drain, reset values, counters kept, an access in the first cycle after the reset
    * - ``test=apb``
@@ -194,7 +194,7 @@ The reference model in ``model/`` computes the candidate slots of every tile and
    * - ``test=sequence``
      - pulses before a slot phase, at slot cycles 1 to 24 and missing, words in slot cycles 8 to 24 and while disabled, the crossing of the locking pulse
 
-Sign-off runs the same testbench on the synthesized and the final netlists, measures coverage of lines and branches, and draws mutants at both levels. The project's own checks cover what sign-off does not measure:
+Sign-off runs the same testbench on the synthesized and the final netlists, measures coverage of lines and branches, and draws mutants at both levels. Continuous integration runs the testbench on the RTL with coverage and mutants, for the tile and for the top. The project's own checks cover what sign-off does not measure:
 
 .. list-table::
    :header-rows: 1
