@@ -1,4 +1,5 @@
 set database [expr {[info exists ::env(DB)] ? $::env(DB) : "build/tiv_top/placed.odb"}]
+set tile_lef [expr {[info exists ::env(TILE_LEF)] ? $::env(TILE_LEF) : "build/tiv_top/views/tiv_tile.lef"}]
 read_db $database
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -109,6 +110,28 @@ dict for {sector inst} $tiles {
   }
 }
 verdict tile_grid [expr {![llength $off_grid]}] [expr {[llength $off_grid] ? [join $off_grid {; }] : "every tile fixed in R0 on the row and site grid"}]
+
+# The top reads the tile's abstract without its M5 and M6 obstructions and
+# draws them as its own, so each must stand over every tile.
+source flow/scripts/tile_obstructions.tcl
+set tile_obstructions [tile_obstructions $tile_lef {M5 M6}]
+set drawn {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  dict set drawn [list [[$box getTechLayer] getName] {*}[box_of $box]] 1
+}
+set missing {}
+dict for {sector inst} $tiles {
+  lassign [$inst getLocation] x y
+  foreach obstruction $tile_obstructions {
+    lassign $obstruction layer_name x1 y1 x2 y2
+    set rect [lmap value [list $x1 $y1 $x2 $y2] offset [list $x $y $x $y] {expr {round($value * $dbu) + $offset}}]
+    if {![dict exists $drawn [list $layer_name {*}$rect]]} {
+      lappend missing "sector $sector $layer_name [format {%.3f %.3f} [um [lindex $rect 0]] [um [lindex $rect 1]]]"
+    }
+  }
+}
+verdict tile_obstructions [expr {![llength $missing]}] [expr {[llength $missing] ? "[llength $missing] of the tile's M5 and M6 obstructions missing at the top: [lrange $missing 0 3]" : "[llength $tile_obstructions] M5 and M6 obstructions of the abstract drawn over each of [dict size $tiles] tiles"}]
 
 # keep-out
 set tile_area [expr {[um [$tile_master getWidth]] * [um [$tile_master getHeight]]}]
@@ -255,9 +278,10 @@ verdict channels [expr {![llength $wide]}] [expr {[llength $wide] ? [join $wide 
 # no supply shape of the top may stand in those rows west of a band's last tile
 set m6 [$tech findLayer M6]
 set tile_bands {}
-foreach box [$tile_master getObstructions] {
-  if {[$box getTechLayer] eq $m6} {
-    lappend tile_bands [list [$box yMin] [$box yMax]]
+foreach obstruction $tile_obstructions {
+  lassign $obstruction layer_name x1 y1 x2 y2
+  if {$layer_name eq "M6"} {
+    lappend tile_bands [list [expr {round($y1 * $dbu)}] [expr {round($y2 * $dbu)}]]
   }
 }
 set in_corridors {}

@@ -6,11 +6,12 @@ import pya
 via_layers = {"V1": 21, "V2": 25, "V3": 35, "V4": 45, "V5": 55}
 
 # The stream warns and goes on where it finds no LEF, so that the router's vias
-# are lost. Only two warnings are expected, for the DEF's finer grid and for
-# the M6 corridor blockages, which belong to the database and not to the mask.
+# are lost. Only two kinds of warning are expected, for the DEF's finer grid and
+# for routing blockages (the tile's M6 corridors, the top's keep-out and tile
+# obstructions), which belong to the database and not to the mask.
 expected = [
     r"DEF UNITS does not match reader DBU",
-    r"No mapping for layer 'M6', purpose 'BLK'",
+    r"No mapping for layer 'M\d', purpose 'BLK'",
 ]
 
 failures = []

@@ -87,6 +87,19 @@ foreach sectors $band_sectors {
   set band_y [snap_up [expr {$band_y + $tile_height + $band_channel}] $row_height]
 }
 
+# the tiles' M5 and M6 obstructions as the top's own
+set obstruction_count 0
+foreach inst [dict values $tiles] {
+  lassign [$inst getLocation] x y
+  foreach obstruction $tile_moved_obstructions {
+    lassign $obstruction layer_name x1 y1 x2 y2
+    odb::dbObstruction_create $block [[$block getTech] findLayer $layer_name] \
+      {*}[lmap value [list $x1 $y1 $x2 $y2] offset [list $x $y $x $y] {expr {round($value * $dbu) + $offset}}]
+    incr obstruction_count
+  }
+}
+utl::info FLW 16 "$obstruction_count tile obstructions on $moved_obstruction_layers drawn at the top"
+
 utl::info FLW 13 [format "tile %.3f x %.3f um, keep-out %.3f um square centred at (%.3f, %.3f)" \
   $tile_width $tile_height $keepout_side $keepout_x $keepout_y]
 utl::info FLW 14 [format "die %.3f x %.3f um, aspect ratio %.3f, east strip %.3f / %.3f / %.3f um" \
@@ -200,11 +213,11 @@ proc place_edge_pins {edge wanted layers pitch} {
 # bands, so a link must enter in a corridor row and not jog over the first
 # tile. Each band's pins are spread evenly over the corridor rows of its first
 # tile, the channel below the band and, for the north band, the north margin.
-set corridor_layer [[ord::get_db_tech] findLayer M6]
 set tile_m6_bands {}
-foreach box [$tile getObstructions] {
-  if {[$box getTechLayer] eq $corridor_layer} {
-    lappend tile_m6_bands [list [expr {[$box yMin] / double($dbu) - $link_pin_pitch}] [expr {[$box yMax] / double($dbu) + $link_pin_pitch}]]
+foreach obstruction $tile_moved_obstructions {
+  lassign $obstruction layer_name x1 y1 x2 y2
+  if {$layer_name eq "M6"} {
+    lappend tile_m6_bands [list [expr {$y1 - $link_pin_pitch}] [expr {$y2 + $link_pin_pitch}]]
   }
 }
 set tile_m6_bands [lsort -real -index 0 $tile_m6_bands]

@@ -14,17 +14,25 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 set_global_routing_layer_adjustment $corridor_layers $corridor_adjustment
 utl::teeStringBegin
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/global_route_congestion.rpt \
-  -critical_nets_percentage $critical_nets_percentage -resistance_aware -allow_congestion -verbose
+  -critical_nets_percentage $critical_nets_percentage -allow_congestion -verbose
 set router_log [utl::teeStringEnd]
 
 # overflow by layer from the router's final report
-if {![regexp {Final congestion report:\n(.*?\nTotal[^\n]*)} $router_log -> table]} {
+set lines [split $router_log \n]
+set first [lsearch -regexp $lines {Final congestion report:}]
+if {$first < 0} {
   utl::error FLW 48 "the router printed no final congestion report"
 }
+set table {}
+set overflow ""
+foreach line [lrange $lines [expr {$first + 1}] end] {
+  lappend table $line
+  if {[regexp {^Total\s+\d+\s+\d+\s+\S+\s+\d+ / \d+ / (\d+)} $line -> overflow]} break
+}
 set file [open $reports/global_route_overflow.txt w]
-puts $file $table
+puts $file [join $table \n]
 close $file
-if {![regexp {\nTotal\s+\d+\s+\d+\s+\S+\s+\d+ / \d+ / (\d+)} $table -> overflow]} {
+if {$overflow eq ""} {
   utl::error FLW 49 "no total overflow in the router's report"
 }
 utl::info FLW 50 "global route: overflow $overflow"
@@ -39,4 +47,18 @@ if {$overflow > 0} {
   write_db $build_dir/global_route_congested.odb
   utl::error FLW 51 "global route left $overflow overflow, see $reports/global_route_congestion.rpt"
 }
+
+# repair with global-route parasitics at both corners
+repair_design -max_wire_length $repeater_distance
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+global_route -start_incremental
+move_into_channels
+detailed_placement -max_displacement $legalize_displacement
+global_route -end_incremental -congestion_report_file $reports/global_route_repaired_congestion.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+tile_clock_report global_route_repaired
+stage_report global_route_repaired
+
 write_db $build_dir/global_route.odb

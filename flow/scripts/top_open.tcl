@@ -19,12 +19,21 @@ foreach corner $corners {
   read_liberty {*}$corner_option $views_dir/${tile_master}_[string tolower $corner].lib
 }
 
+source flow/scripts/tile_obstructions.tcl
+set tile_moved_obstructions [tile_obstructions $tile_lef $moved_obstruction_layers]
 if {$input_stage eq "synth"} {
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt $vt_flavors {
     read_lef $platform_dir/lef/asap7sc7p5t_28_[string range $vt 0 end-2]_1x_220121a.lef
   }
-  read_lef $tile_lef
+  # The global router halves M6 and M7 above a macro's M5 and M6 obstructions,
+  # for vias that never land over a tile, and closes M7 wherever the macro
+  # obstructs M6. The tile's M5 and M6 obstructions are therefore taken out of
+  # the abstract that the top reads, and the floorplan draws them again as the
+  # top's own routing obstructions, which the router counts track by track.
+  file mkdir $build_dir/objects
+  write_lef_without_obstructions $tile_lef $moved_obstruction_layers $build_dir/objects/${tile_master}_routing.lef
+  read_lef $build_dir/objects/${tile_master}_routing.lef
   read_verilog $build_dir/synth.v
   link_design $design
 } else {
@@ -56,3 +65,58 @@ if {[info exists clock_wire_layer]} {
 }
 
 set_dont_use $dont_use_cells
+
+# Repair and the global placer leave cells over the tiles, where no row lies.
+# Each goes to the channel beside its tile, east of a band's first tile and
+# otherwise on the nearer side, so that the legalizer moves it no further than
+# a channel and the west margin keeps its rows for the first tiles' links.
+proc tile_boxes {} {
+  global tile_master
+  set boxes {}
+  set first {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {![dict exists $first [$box yMin]] || [$box xMin] < [dict get $first [$box yMin]]} {
+      dict set first [$box yMin] [$box xMin]
+    }
+  }
+  return [lmap box $boxes {
+    lappend box [expr {[lindex $box 0] == [dict get $first [lindex $box 1]]}]
+  }]
+}
+
+proc channel_x {tile width side} {
+  global tile_channel
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set half [expr {round($tile_channel * $dbu / 2)}]
+  if {$side eq "east"} {
+    return [expr {[lindex $tile 2] + $half - $width / 2}]
+  }
+  return [expr {[lindex $tile 0] - $half - $width / 2}]
+}
+
+proc move_into_channels {} {
+  global tile_halo
+  set block [ord::get_db_block]
+  set halo [expr {round($tile_halo * [$block getDbUnitsPerMicron])}]
+  set tiles [tile_boxes]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach tile $tiles {
+      lassign $tile x1 y1 x2 y2 first
+      if {$x <= $x1 - $halo || $x >= $x2 + $halo || $y <= $y1 - $halo || $y >= $y2 + $halo} continue
+      set side [expr {$first || $x2 - $x < $x - $x1 ? "east" : "west"}]
+      set y_new [expr {min(max([$box yMin], $y1), $y2 - [$box getDY])}]
+      $inst setLocation [channel_x $tile [$box getDX] $side] $y_new
+      incr moved
+      break
+    }
+  }
+  utl::info FLW 70 "$moved cells moved off the tiles into the channels beside them"
+}

@@ -15,9 +15,10 @@ global_connect
 # the tile's own M6 bands, between the bands and in the strips.
 set tile [[ord::get_db] findMaster $tile_master]
 set tile_bands {}
-foreach box [$tile getObstructions] {
-  if {[$box getTechLayer] eq $m6} {
-    lappend tile_bands [list [$box yMin] [$box yMax]]
+foreach obstruction $tile_moved_obstructions {
+  lassign $obstruction layer_name x1 y1 x2 y2
+  if {$layer_name eq "M6"} {
+    lappend tile_bands [list [expr {round($y1 * $dbu)}] [expr {round($y2 * $dbu)}]]
   }
 }
 set tile_bands [lsort -integer -index 0 $tile_bands]

@@ -2,6 +2,116 @@ set input_stage stitch
 source flow/scripts/top_open.tcl
 source flow/scripts/top_reports.tcl
 
+# link repeaters
+# Repair strung up to eleven buffers on a link word, moved back and forth
+# between channels, and the sector 9 word read 564 ps from its port to its
+# tile. Each word from its port buffer to a tile behind its band's first tile
+# therefore gets one repeater in each channel on its way, and one in the hole
+# beside the keep-out where a row lies at its height, all in a straight line
+# at the height of its tile pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    set keepout_rows [list [expr {[$box yMin] - round($keepout_halo * $dbu)}] [expr {[$box yMax] + round($keepout_halo * $dbu)}]]
+  }
+}
+set gaps {}
+foreach sectors $band_sectors {
+  set edges {}
+  foreach sector $sectors {
+    set box [[$block findInst "g_sector\\\[$sector\\\].u_tile"] getBBox]
+    lappend edges [list [$box xMin] [$box xMax]]
+  }
+  for {set i 1} {$i < [llength $edges]} {incr i} {
+    dict lappend gaps [lindex $sectors 0] [list [lindex $edges [expr {$i - 1}] 1] [lindex $edges $i 0]]
+  }
+}
+set tile_link_pins {}
+foreach cell [get_cells -filter "ref_name == $tile_master" *] {
+  regexp {g_sector\[(\d+)\]} [get_full_name $cell] -> sector
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    dict set tile_link_pins $sector [get_property $pin lib_pin_name] $pin
+  }
+}
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  utl::error FLW 78 "[[$iterm getNet] getName] has no driver"
+}
+set removed {}
+set plans {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^trk_word\[(\d+)\]$} [$bterm getName] -> bit]} continue
+  set sector [expr {$bit / 96}]
+  foreach sectors $band_sectors {
+    if {$sector in $sectors} {
+      set first_sector [lindex $sectors 0]
+    }
+  }
+  if {$sector == $first_sector} continue
+  set tile [$block findInst "g_sector\\\[$sector\\\].u_tile"]
+  set pin_name "trk_word\[[expr {$bit % 96}]\]"
+  set tile_pin [$tile findITerm $pin_name]
+  # the chain of buffers from the port to the tile pin
+  set net [$bterm getNet]
+  set chain {}
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      utl::error FLW 75 "[$net getName] on the link of [$bterm getName] has [llength $loads] loads"
+    }
+    set load [lindex $loads 0]
+    if {$load eq $tile_pin} break
+    set buffer [$load getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      utl::error FLW 76 "[$bterm getName] reaches [$buffer getName] before its tile"
+    }
+    lappend chain $buffer
+    set net [[$buffer findITerm Y] getNet]
+  }
+  lappend removed {*}[lrange $chain 1 end]
+  lappend plans [list [lindex $chain 0] $tile $tile_pin [dict get $tile_link_pins $sector $pin_name] $first_sector]
+}
+# remove_buffers strips every buffer when its list is empty
+if {[llength $removed]} {
+  remove_buffers {*}[lmap inst $removed {$inst getName}]
+}
+set inserted 0
+foreach plan $plans {
+  lassign $plan port_buffer tile tile_pin load first_sector
+  set start [[$port_buffer getBBox] xMax]
+  set stop [[$tile getBBox] xMin]
+  set pin_box [$tile_pin getBBox]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set sites {}
+  foreach gap [dict get $gaps $first_sector] {
+    lassign $gap x1 x2
+    if {$x1 < $start || $x2 > $stop} continue
+    if {$x2 - $x1 > 2 * round($tile_channel * $dbu) && $y > [lindex $keepout_rows 0] && $y < [lindex $keepout_rows 1]} continue
+    lappend sites [expr {($x1 + $x2) / 2}]
+  }
+  set load_iterm $tile_pin
+  foreach x [lsort -integer -decreasing $sites] {
+    insert_buffer -buffer_cell $link_repeater -load_pins [list $load] -buffer_name link_repeater -net_name link \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set repeater [driver_of $load_iterm]
+    set load_iterm [$repeater findITerm A]
+    set load [get_pins [$repeater getName]/A]
+    incr inserted
+  }
+}
+utl::info FLW 77 "link words: [llength $removed] buffers removed, $inserted repeaters placed in the channels"
+
 # scan_en and test_mode are constant in either mode, so the timer sees no slew
 # on them: free them while their trees to the tiles and the flops are buffered
 estimate_parasitics -placement
@@ -12,6 +122,7 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 # The global placer leaves a few cells over a tile, further than the default
 # displacement from the nearest row, so the first legalization may move cells
 # across half a tile into the channel beside it.
+move_into_channels
 detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 estimate_parasitics -placement
@@ -21,6 +132,7 @@ report_tns
 # wires into the tiles, which the later passes could not mend.
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
+move_into_channels
 detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 check_placement -verbose

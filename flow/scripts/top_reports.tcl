@@ -183,21 +183,29 @@ proc tile_insertion {corner} {
 
 # Arrival at each tile's clock pin and, with the Liberty's insertion delay,
 # at the tile's registers, against the mean arrival at the top's registers.
+proc tile_register_offsets {corner} {
+  global tile_master
+  set mean [mean_clock_arrival clk $corner]
+  lassign [tile_insertion $corner] low high
+  set offsets {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $tile_master" *] -filter "lib_pin_name == clk"] {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals clk $corner]} {
+      utl::error FLW 45 "no clock arrival at [get_full_name $pin] at $corner"
+    }
+    set arrival [sta::time_sta_ui [dict get $arrivals clk $corner]]
+    lappend offsets [list [expr {$arrival + ($low + $high) / 2 - $mean}] $arrival [get_full_name $pin]]
+  }
+  return $offsets
+}
+
 proc tile_clock_report {stage} {
-  global reports corners tile_master
+  global reports corners
   set lines {}
   foreach corner $corners {
     set mean [mean_clock_arrival clk $corner]
     lassign [tile_insertion $corner] low high
-    set offsets {}
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $tile_master" *] -filter "lib_pin_name == clk"] {
-      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-      if {![dict exists $arrivals clk $corner]} {
-        utl::error FLW 45 "no clock arrival at [get_full_name $pin] at $corner"
-      }
-      set arrival [sta::time_sta_ui [dict get $arrivals clk $corner]]
-      lappend offsets [list [expr {$arrival + ($low + $high) / 2 - $mean}] $arrival [get_full_name $pin]]
-    }
+    set offsets [tile_register_offsets $corner]
     set offsets [lsort -real -index 0 $offsets]
     lassign [lindex $offsets 0] early_offset early_arrival early_pin
     lassign [lindex $offsets end] late_offset late_arrival late_pin

@@ -14,6 +14,8 @@ set tile_master tiv_tile
 set views_dir $build_dir/views
 set tile_lef $views_dir/tiv_tile.lef
 set tile_slow_lib $views_dir/tiv_tile_ss.lib
+# drawn as the top's own obstructions over each tile, see the floorplan
+set moved_obstruction_layers {M5 M6}
 
 # floorplan
 set site asap7sc7p5t
@@ -60,16 +62,23 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set place_density 0.65
-# a repeater in every second channel on the east-west buses
-set repeater_distance 160
-# in sites and rows, a little over half a tile's width both ways
-set legalize_displacement {700 140}
+# a repeater in every channel on the east-west buses: at every second one the
+# links to the far tiles of the lower bands missed by 74 ps at placement
+set repeater_distance 100
+set link_repeater BUFx12f_ASAP7_75t_L
+# in microns, a tile's width, so that a cell that the global placer leaves over a
+# tile reaches a row in one of the channels beside it
+set legalize_displacement {70 70}
 
 # clock tree
 # The platform estimates clock wires at 51 ohm/um. The tree routes on M4 to M7,
 # which have 12 to 20, so it is estimated as M5 until it is routed.
 set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
+# the two trees' means at SS, tiles' registers against the top's, meet within this, in ps
+set clock_balance_tolerance 8
+set clock_delay_cell BUFx4_ASAP7_75t_L
+set max_clock_delay_cells 16
 
 # timing repair
 # hold inside a tile reads a few picoseconds worse at the top than alone
@@ -87,3 +96,14 @@ set corridor_adjustment 0.0
 set congestion_iterations 50
 # long nets to the tiles are timing critical, and only M6 and M7 serve them over the tiles
 set critical_nets_percentage 30
+
+# routing and fill
+# each threshold flavour has its own, since a row gap takes the implant of its neighbours
+set decap_cells {}
+set filler_cells {}
+foreach flavour {L R SL} {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$flavour
+  }
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

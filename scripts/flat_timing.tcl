@@ -1,0 +1,284 @@
+set tile_master tiv_tile
+set tile_count 16
+
+foreach name {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF OUT CORNER MODE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL  $name is not set"
+    exit 1
+  }
+}
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set out_dir $::env(OUT)
+file mkdir $out_dir
+set session "$mode [string toupper $corner]"
+set summary [open $out_dir/${mode}_[string tolower $corner].txt w]
+set paths_file $out_dir/${mode}_[string tolower $corner]_paths.txt
+file delete $paths_file
+set failures 0
+
+proc note {line} {
+  puts $line
+  puts $::summary $line
+  flush $::summary
+}
+
+proc result {passed line} {
+  if {$passed} {
+    note "ok    $line"
+  } else {
+    incr ::failures
+    note "FAIL  $line"
+  }
+}
+
+proc abort {line} {
+  result 0 "$::session: $line"
+  close $::summary
+  exit 1
+}
+
+# a warning while reading means a name of one file that the other lacks
+proc read_quietly {label script} {
+  sta::redirect_string_begin
+  set status [catch {uplevel #0 $script} message]
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {$status} {
+    abort "$label: $message"
+  }
+  set warnings [regexp -all -inline -line {^Warning.*$} $messages]
+  if {[llength $warnings]} {
+    abort "$label: [llength $warnings] warnings, the first: [lindex $warnings 0]"
+  }
+}
+
+proc ps {value} {
+  return [format %.1f $value]
+}
+
+proc timed {slack} {
+  return [expr {[string is double -strict $slack] && abs($slack) < 1e20}]
+}
+
+foreach name {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF} {
+  set file $::env($name)
+  if {![file isfile $file] || ![file readable $file] || [file size $file] == 0} {
+    abort "$name $file is missing, unreadable or empty"
+  }
+}
+if {![file isfile constraints/tiv_top_$mode.sdc]} {
+  abort "no constraints for mode $mode"
+}
+
+# cells at one corner, the tile as its netlist
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+# the platform's own suppression, for timing groups on output pins
+suppress_msg 1212
+# clk and pclk share no period, and their crossings are bounded by set_max_delay
+suppress_msg 1010
+foreach vt {LVT RVT SLVT} {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_quietly "cell Liberty" [list read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz]
+  }
+  read_quietly "cell Liberty" [list read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+}
+read_quietly TILE_NETLIST [list read_verilog $::env(TILE_NETLIST)]
+read_quietly TOP_NETLIST [list read_verilog $::env(TOP_NETLIST)]
+read_quietly "link" {link_design -no_black_boxes tiv_top}
+
+set tiles [get_cells -quiet -filter "ref_name == $tile_master" *]
+if {[llength $tiles] != $tile_count} {
+  abort "[llength $tiles] instances of $tile_master in the top, not $tile_count"
+}
+set tiles_by_name [dict create]
+foreach tile $tiles {
+  dict set tiles_by_name [get_full_name $tile] $tile
+}
+set tile_names [lsort -dictionary [dict keys $tiles_by_name]]
+note "$session: [sta::network_leaf_instance_count] cells, [llength $tile_names] tile instances"
+
+# parasitics
+read_quietly TOP_SPEF [list read_spef $::env(TOP_SPEF)]
+foreach name $tile_names {
+  read_quietly "TILE_SPEF at $name" [list read_spef -path $name $::env(TILE_SPEF)]
+}
+
+# An unused input port or an open tile output has no wire to extract and
+# nothing timed behind it, so a driver without loads is listed but passes.
+proc wire_loads {pin} {
+  set count 0
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "wire"} {
+        incr count
+      }
+    }
+    $edges finish
+  }
+  return $count
+}
+
+proc named_pin {name} {
+  if {[string first / $name] < 0} {
+    set port [get_ports -quiet $name]
+    return [expr {$port eq "" ? "" : [sta::get_port_pin $port]}]
+  }
+  return [get_pins -quiet $name]
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set annotation_file [open $out_dir/${mode}_[string tolower $corner]_annotation.txt w]
+puts -nonewline $annotation_file $annotation
+close $annotation_file
+set unannotated {}
+set partial {}
+set section ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+    set section unannotated
+    set unannotated_count $count
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+    set section partial
+    set partial_count $count
+  } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
+    lappend $section $name
+  } elseif {[regexp {^  (\S+)$} $line] && $section eq "partial"} {
+    # a load that the driver's parasitics miss
+  } elseif {[string trim $line] ne ""} {
+    abort "report_parasitic_annotation: unparsed line '$line'"
+  }
+}
+if {![info exists unannotated_count] || ![info exists partial_count]
+    || [llength $unannotated] != $unannotated_count || [llength $partial] != $partial_count} {
+  abort "report_parasitic_annotation: counts and lists do not agree"
+}
+set loaded {}
+set open {}
+foreach name $unannotated {
+  set pin [named_pin $name]
+  if {$pin eq ""} {
+    abort "report_parasitic_annotation names $name, which is not in the netlist"
+  }
+  if {[wire_loads $pin]} {
+    lappend loaded $name
+  } else {
+    lappend open $name
+  }
+}
+result [expr {![llength $loaded] && ![llength $partial]}] \
+  "parasitics: $unannotated_count unannotated drivers, [llength $loaded] of them with loads, $partial_count partially annotated"
+foreach {label names} [list "with loads" $loaded "partially annotated" $partial "without loads, not timed" $open] {
+  if {[llength $names]} {
+    note "      [llength $names] $label: [join [lrange $names 0 3] {, }][expr {[llength $names] > 4 ? ", ..." : ""}]"
+  }
+}
+
+# constraints
+# The tiles' registers count in the mean clock arrival, since the tile
+# netlist replaces its Liberty model here.
+set ::clock_tree_built 1
+read_quietly "constraints/tiv_top_$mode.sdc" [list read_sdc constraints/tiv_top_$mode.sdc]
+set_propagated_clock [all_clocks]
+
+# whole design
+foreach {check side} {setup max hold min} {
+  set worst [worst_slack -$side]
+  if {![timed $worst]} {
+    result 0 "$check: no timed path"
+    continue
+  }
+  set failing [sta::endpoint_violation_count $side]
+  result [expr {$worst >= 0 && $failing == 0}] [format "%-36s WNS %8s ps  TNS %10s ps  failing endpoints %d" \
+    $check [ps $worst] [ps [total_negative_slack -$side]] $failing]
+  report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -digits 1 >> $paths_file
+}
+
+# accumulate loop: the data pins of the running sums in each tile
+if {$mode eq "func"} {
+  set loop_slack [dict create]
+  foreach name $tile_names {
+    dict set loop_slack $name {}
+  }
+  foreach cell [get_cells -hierarchical *running_sum*] {
+    set instance [lindex [split [get_full_name $cell] /] 0]
+    foreach pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == D"] {
+      set slack [get_property $pin slack_max]
+      if {[timed $slack] && [dict exists $loop_slack $instance]} {
+        dict lappend loop_slack $instance $slack
+      }
+    }
+  }
+  dict for {name slacks} $loop_slack {
+    if {![llength $slacks]} {
+      result 0 "accumulate loop $name: no timed endpoint"
+      continue
+    }
+    set worst [tcl::mathfunc::min {*}$slacks]
+    result [expr {$worst >= 0}] [format "%-36s WNS %8s ps  endpoints %d" \
+      "accumulate loop $name" [ps $worst] [llength $slacks]]
+  }
+}
+
+# link paths: a sector's link ports through its tile's link pins
+proc bus_pins {tile bus} {
+  set pins {}
+  foreach pin [get_pins -of_objects [dict get $::tiles_by_name $tile]] {
+    if {[string first "$bus\[" [get_property $pin name]] == 0} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc link_slack {sector side} {
+  set tile "g_sector\[$sector\].u_tile"
+  if {![dict exists $::tiles_by_name $tile]} {
+    result 0 "link $tile: no such instance"
+    return
+  }
+  set ports {}
+  set pins {}
+  foreach bus {trk_word trk_valid} {
+    set bus_pins [bus_pins $tile $bus]
+    set width [llength $bus_pins]
+    lappend pins {*}$bus_pins
+    foreach port [get_ports -quiet $bus*] {
+      if {$width && [regexp "^$bus\\\[(\\d+)\\\]\$" [get_full_name $port] -> bit] && $bit / $width == $sector} {
+        lappend ports $port
+      }
+    }
+  }
+  if {![llength $ports] || ![llength $pins]} {
+    result 0 "link $tile: [llength $ports] ports, [llength $pins] tile pins"
+    return
+  }
+  set check [expr {$side eq "max" ? "setup" : "hold"}]
+  set paths [find_timing_paths -from $ports -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    result 0 "link $check $tile: no timed path"
+    return
+  }
+  set worst [get_property [lindex $paths 0] slack]
+  result [expr {$worst >= 0}] [format "%-36s WNS %8s ps  ports %d" "link $check $tile" [ps $worst] [llength $ports]]
+  report_checks -from $ports -through $pins -path_delay $side -format full_clock_expanded -digits 1 >> $::paths_file
+}
+
+# sectors 4 and 9 cross the keep-out
+if {$mode eq "func" && $corner eq "SS"} {
+  foreach sector {4 9} {
+    link_slack $sector max
+  }
+}
+if {$corner eq "FF"} {
+  for {set sector 0} {$sector < $tile_count} {incr sector} {
+    link_slack $sector min
+  }
+}
+
+result [expr {$failures == 0}] "$session: $failures failures"
+close $summary
+exit [expr {$failures ? 1 : 0}]
