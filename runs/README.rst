@@ -86,3 +86,23 @@ Each row is a run that decided something. Setup and hold are the worst slack at 
      -
      -
      - 3,168 um2 of logic
+   * - r07
+     - 60873a6
+     - top, routed tile views
+     - placement
+     - -52.4 ps (links -40.9 ps)
+     - -52.4 ps (links -99.9 ps)
+     -
+     -
+     -
+     - 3,168 um2 of logic
+   * - r08
+     - 7f2b06e
+     - tile, corridors loaded
+     - routed, own check
+     - +13.6 ps
+     - 0
+     -
+     -
+     -
+     - 4,143.4 um2

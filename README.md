@@ -8,19 +8,19 @@ The routed two-seed tile, 61.56 x 123.12 um, with M3 (blue), M4 (green), M5 (red
 
 ## Targets
 
-Figures come from the runs named in the last column, recorded in `runs/`. The tile figures are from its first routed database and its first whole sign-off run (record r04). The top is placed only (record r05), so its timing is estimated from placement with an ideal clock.
+Figures come from the runs named in the last column, recorded in `runs/`. The tile figures are from its recorded sign-off run (record r04) and its corridor-loading check (r08). The top is placed only (record r07), so its timing is estimated from placement with an ideal clock.
 
 | Target | Requirement | Tile | Top | Run |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.998 ns, setup slack >= 0 | +13.5 ps, extracted | 0.0 ps on its own paths, -67.7 ps on the links into the tiles, placed with an ideal clock | r04, r05 |
-| hold at SS and FF | >= 0 | +17.9 ps, +6.8 ps | not yet timed (no clock tree) | r04 |
-| accumulate loop, every instance after routing | > 0 at SS | >= +13.5 ps in the tile alone | flat timing not yet run | r04 |
+| core clock at SS, 0.63 V, 100 C | 0.998 ns, setup slack >= 0 | +14.4 ps, sign-off | -52.4 ps on its own paths, -40.9 ps on the links into the tiles, placed with an ideal clock | r04, r07 |
+| hold at SS and FF | >= 0 | +17.4 ps, +8.3 ps | not yet timed (no clock tree) | r04 |
+| accumulate loop, every instance after routing | > 0 at SS | +76.0 ps in the tile alone, +73.5 ps with the corridors loaded | flat timing not yet run | r04, r08 |
 | uncertainty, derates | 30 ps setup, 8 ps hold, 5% | in the SDC, sign-off's sdc check passes | in the SDC, early sign-off passes | r04, CI |
 | port budgets | 450 ps in, 550 ps out, APB 4 ns | tile budgets 750, 600 and 500 ps | in the SDC, early sign-off passes | CI |
 | scan | 8 chains a tile, 4 at the top | 8 chains of 411 and 412 flops, shift simulated | 4 chains, shift simulated | r03 |
 | SLVT share | <= 25% of cells | 12.9% | 9.3%, placed | r03, r05 |
-| static IR drop | <= 3% per rail (0.5% tile, 2.5% top) | 0.29% on VDD and VSS | not yet run | r04 |
-| tile outline, utilization | 2:1, 58% | 61.56 x 123.12 um, 57.8% | | r04 |
+| static IR drop | <= 3% per rail (0.5% tile, 2.5% top) | 0.28% on VDD and VSS | not yet run | r04 |
+| tile outline, utilization | 2:1, 58% | 61.56 x 123.12 um, 58.2% | | r04 |
 | tile routing layers | M1 to M6 | M2 to M6 signals, M6 supply pins | | r04 |
 | top aspect ratio, channels | <= 1.2, <= 10 um | | 476.71 x 409.86 um, 1.163, channels at most 9.99 um | r05 |
 | keep-out | no cells, rows or M1 to M5 shapes | | floorplan check passes | r05 |
@@ -29,29 +29,31 @@ Figures come from the runs named in the last column, recorded in `runs/`. The ti
 
 ## Status
 
-The figures above and below come from commit ef9654e and the runs recorded in `runs/`. Nothing is signed off yet: no level has had a SIGNOFF PASS.
+The figures above come from commit 60873a6 and the runs recorded in `runs/` (tile: r04 and r08, top: r07). CI (`make ci`) passed 5 of 5 in 9.8 minutes on a clean clone of 60873a6 with an empty HOME.
 
 Closed:
-- The specification (`doc/plan.rst`, `doc/interface.rst`), the reference model, the RTL of both levels at full size with `SEEDS` = 2 (29,564 tile cells at synthesis, nearest the planned 28,000), and the testbench. All nine runs pass at both levels, with `FIGURE latency_cycles 45` and `FIGURE crossing_interval_cycles 25`. Mutants pass at both levels in CI, and coverage was 100% of lines and branches in the tile's whole sign-off run.
-- The tile is routed to GDS. Its first whole sign-off run (r04) passed every check but two: `structure`, whose constant rank bit and unread quality bits now stand under `[[allow]]` with reasons, and `record`, for want of `runs/signoff.csv`.
-- Both levels are placed on designed floorplans, and both floorplan checks pass. The top's own paths are placed within the 50 ps that the trial allows (r05).
-- The own checks: scan shift through every chain of both levels, the four-state reset simulation and the SLVT share (r03).
+- The tile is signed off: `signoff run signoff/tiv_tile.toml --record` ended with SIGNOFF PASS on the database rebuilt from the committed scripts (setup +14.4 ps, hold +8.3 ps at FF, IR 0.28%, DRC and LVS pass, mutants 29 of 30 and 19 of 20, coverage 100%), and `runs/signoff.csv` holds its figures (r04).
+- The specification, the reference model, the RTL of both levels at full size with `SEEDS` = 2, and the testbench; coverage and mutants of both levels run in CI (top: 99.2% of lines, 98.8% of branches, mutants 30 of 30 and 19 of 20).
+- The own checks of scan shift, reset states and SLVT share (r03), and the tile's corridor loading (review case P3, `make corridor-loading`: setup +13.6 ps with grounded wires on all 978 free M6 corridor tracks, r08).
+- Both floorplan checks pass; the top's check now also verifies the tile obstructions that the top draws.
 
-Open:
-- The tile, rebuilt from the committed scripts with a 14 ps hold margin, passed every sign-off check except `record` (setup +14.4 ps, hold +8.3 ps at FF, IR 0.28%, r04). It still needs a whole run with `--record` and the committed `runs/signoff.csv` before it can give SIGNOFF PASS.
-- The top has no clock tree, routing or GDS yet, so its timing, hold at FF on the link paths (R8), flat timing across the hierarchy with every instance's accumulate loop, the sector 4 and 9 links (R13), IR drop with the bumps as sources (R15) and sign-off are all still to run. At placement the link paths into the tiles read -67.7 ps with an ideal clock, which still lacks the tile's own insertion delay of about 185 ps that the top's tree will balance; even then the sector 9 link to the far tile of its band, with 469 ps of top routing against the 300 ps planned, would miss by about 30 ps.
-- The tile's extraction with grounded wires in the free M6 corridors, which the specification requires for setup (review case P3), is not built yet.
+Open (the first full pass of the top is not done):
+- The top is placed only (r07). Its own paths miss by 52.4 ps (a tile scan output in `func`) and three link valid bits by 40.9 ps with an ideal top clock; both are read against the tile's clock pin and should gain its 186 ps of insertion once the tiles' tree is built.
+- The top's clock tree: the registers' tree builds (mean about 645 ps at SS), but the tree builder found only 2 of the 16 tile clock pins on their own net, so the tiles' tree must be built by the flow's own script. Routing, GDS, IR drop with the bumps (R15), the top's sign-off run in both modes, hold at FF on every link path (R8) and the top picture are not done.
+- Flat timing across the hierarchy (`make flat-timing`, with every instance's accumulate loop and the sector 4 and 9 links, R13) is written but has not run on a routed top and has not been seen to fail on a bad input. `scripts/bump_sources.tcl` writes the bump sources for the top's IR run; its output is not yet part of the sign-off configuration.
+- `make signoff`, which would rebuild every level and run sign-off and the own checks, does not exist yet.
 - RTL freeze is not declared.
 
 ## Running
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's self-check, the testbench and mutants at both levels through `signoff run --only lock,design,bench,mutants`, the tile flow through global placement with its floorplan check and `signoff run --early`, and the top's synthesis with `signoff run --early` on the views of the placed tile. It ends with a line `N passed, N failed`, and took 12 minutes on this machine at commit ef9654e.
+The test command is `make ci`, which `.ci/run` calls. It runs the model's self-check, the testbench and mutants at both levels through `signoff run --only lock,design,bench,coverage,mutants`, the tile flow through global placement with its floorplan check and `signoff run --early`, and the top's synthesis with `signoff run --early` on the views of the placed tile. It ends with a line `N passed, N failed`, and took 9.8 minutes on this machine at commit 60873a6.
 
 | Command | Result |
 |---|---|
 | `make synth floorplan scan pdn global stitch place` | tile stages, each saving `build/tiv_tile/STAGE.odb` |
 | `make cts route final views eco` | tile clock tree, routing, GDS, views and ECO |
-| `make top-views top-synth top-floorplan ... top-place` | top stages in `build/tiv_top/` |
+| `make top-views top-synth top-floorplan ... top-place` | top stages in `build/tiv_top/` (route, final and GDS stages exist but have not run) |
+| `make corridor-loading`, `make flat-timing` | the tile's setup with loaded corridors; flat timing of the top (not yet run) |
 | `make check-floorplan`, `make top-check-floorplan` | the floorplan and scan targets of each level |
 | `make scan-sim`, `make top-scan-sim`, `make reset-xsim`, `make check-slvt`, `make top-check-slvt` | the own checks of scan shift, reset states and SLVT share |
 | `python3 tests/gen_cases.py` | regenerates the cases in `tests/cases` from the model |
