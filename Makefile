@@ -132,7 +132,8 @@ TOP_CPUS := 11-14
 TOP_ORFS := taskset -c $(TOP_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/tiv_top/config.mk \
 	WORK_HOME=$(TOP_BUILD)/orfs NUM_CORES=$(TOP_THREADS)
 TOP_ORFS_RESULTS := $(TOP_BUILD)/orfs/results/asap7/tiv_top/base
-TOP_OPENROAD := /usr/bin/time -f '%e s elapsed' taskset -c $(TOP_CPUS) openroad -exit -no_init -threads $(TOP_THREADS)
+# the scripts take their build folder from BUILD_DIR, so that TOP_BUILD can name another
+TOP_OPENROAD := BUILD_DIR=$(TOP_BUILD) /usr/bin/time -f '%e s elapsed' taskset -c $(TOP_CPUS) openroad -exit -no_init -threads $(TOP_THREADS)
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/tiv_top.json'))['files']))")
 TOP_SETTINGS := flow/tiv_top/settings.tcl flow/scripts/top_open.tcl $(wildcard constraints/tiv_top*.sdc)
@@ -220,7 +221,7 @@ TOP_ROUTE_THREADS := 12
 TOP_ROUTE_CPUS := 1-12
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/scripts/top_route.tcl $(TOP_REPORTS) $(TOP_SETTINGS)
-	/usr/bin/time -f '%e s elapsed' taskset -c $(TOP_ROUTE_CPUS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) \
+	BUILD_DIR=$(TOP_BUILD) /usr/bin/time -f '%e s elapsed' taskset -c $(TOP_ROUTE_CPUS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) \
 		-log $(TOP_BUILD)/logs/route.log flow/scripts/top_route.tcl
 
 # the ECO round on the routed top: repair with extracted parasitics, then a hold buffer at each endpoint left

@@ -34,9 +34,21 @@ module tiv_top
   localparam int PAYLOAD_BITS = ETA_BITS + PHI_BITS + Z0_BITS;
   localparam int KEY_BITS = 1 + SUM_BITS + 4 + RANK_BITS;
 
+  // one registered copy of the core reset for each tile, which also serves its sector's flags in the transport,
+  // and one for each other clk block of the top
+  localparam int RST_APB       = SECTORS;
+  localparam int RST_SEQUENCER = SECTORS + 1;
+  localparam int RST_SHADOW    = SECTORS + 2;
+  localparam int RST_QUEUE     = SECTORS + 3;
+  localparam int RST_COUNTERS  = SECTORS + 4;
+  localparam int RST_SNAPSHOT  = SECTORS + 5;
+  localparam int RST_STORE     = SECTORS + 6;
+  localparam int RST_RANKING   = SECTORS + 7;
+  localparam int RST_COPIES    = SECTORS + 8;
+
   logic core_rst_n;
   logic apb_rst_n;
-  logic block_rst_n;
+  logic [RST_COPIES-1:0] block_rst_n;
 
   logic ctrl_enable;
   logic [PT_BITS-1:0] seed_pt_min;
@@ -111,10 +123,14 @@ module tiv_top
     .rst_sync_n (apb_rst_n)
   );
 
-  // the core reset is registered once more before it spreads over the die, to the tiles and to the top's own blocks;
-  // only the output formatter takes it straight from the synchronizer, so that cand_valid falls at the first edge of the reset
-  always_ff @(posedge clk) begin
-    block_rst_n <= core_rst_n;
+  // The core reset is registered once more before it spreads over the die, in one copy for each tile and for each of
+  // the top's blocks, so that each copy can sit beside its loads. Only the output formatter takes it straight from the
+  // synchronizer, so that cand_valid falls at the first edge of the reset. The copies are equal registers, which
+  // synthesis would merge into one without keep.
+  for (genvar copy = 0; copy < RST_COPIES; copy++) begin : g_block_reset
+    (* keep *) always_ff @(posedge clk) begin
+      block_rst_n[copy] <= core_rst_n;
+    end
   end
 
   // scan chains are stitched after placement
@@ -136,7 +152,7 @@ module tiv_top
     .apb_pready   (apb_pready),
     .apb_pslverr  (apb_pslverr),
     .snap_busy    (snap_busy),
-    .core_rst_n   (block_rst_n),
+    .core_rst_n   (block_rst_n[RST_APB]),
     .core_idle    (core_idle),
     .snapshot     (snapshot),
     .snap_request (snap_request),
@@ -152,7 +168,7 @@ module tiv_top
 
   tiv_sequencer u_sequencer (
     .clk            (clk),
-    .rst_n          (block_rst_n),
+    .rst_n          (block_rst_n[RST_SEQUENCER]),
     .ctrl_enable    (ctrl_enable),
     .trk_bx_start   (trk_bx_start),
     .queue_empty    (queue_empty),
@@ -165,7 +181,7 @@ module tiv_top
 
   tiv_config_shadow u_config_shadow (
     .clk             (clk),
-    .rst_n           (block_rst_n),
+    .rst_n           (block_rst_n[RST_SHADOW]),
     .test_enable     (scan_en),
     .load            (shadow_load),
     .seed_pt_min     (seed_pt_min),
@@ -186,7 +202,7 @@ module tiv_top
 
   tiv_tag_queue u_tag_queue (
     .clk   (clk),
-    .rst_n (block_rst_n),
+    .rst_n (block_rst_n[RST_QUEUE]),
     .push  (crossing_start),
     .pop   (tag_pop),
     .tag   (tag),
@@ -198,7 +214,7 @@ module tiv_top
     .LOW_BITS (COUNTER_LOW_BITS)
   ) u_status_counters (
     .clk            (clk),
-    .rst_n          (block_rst_n),
+    .rst_n          (block_rst_n[RST_COUNTERS]),
     .test_enable    (scan_en),
     .trk_valid      (trk_valid),
     .trk_window     (trk_window),
@@ -215,7 +231,7 @@ module tiv_top
     .LOW_BITS (COUNTER_LOW_BITS)
   ) u_snapshot (
     .clk          (clk),
-    .rst_n        (block_rst_n),
+    .rst_n        (block_rst_n[RST_SNAPSHOT]),
     .pclk         (pclk),
     .apb_rst_n    (apb_rst_n),
     .test_enable  (scan_en),
@@ -229,7 +245,7 @@ module tiv_top
   for (genvar sector = 0; sector < SECTORS; sector++) begin : g_sector
     tiv_tile u_tile (
       .clk             (clk),
-      .rst_n           (block_rst_n),
+      .rst_n           (block_rst_n[sector]),
       .trk_valid       (trk_valid[LINKS*sector +: LINKS]),
       .trk_word        (trk_word[LINKS*WORD_BITS*sector +: LINKS*WORD_BITS]),
       .trk_window      (trk_window),
@@ -258,7 +274,7 @@ module tiv_top
   // ranking and output
   tiv_transport u_transport (
     .clk          (clk),
-    .rst_n        (block_rst_n),
+    .rst_n        (block_rst_n[SECTORS-1:0]),
     .tile_valid   (tile_valid),
     .tile_present (tile_present),
     .tile_vetoed  (tile_vetoed),
@@ -277,7 +293,7 @@ module tiv_top
 
   tiv_candidate_store u_candidate_store (
     .clk          (clk),
-    .rst_n        (block_rst_n),
+    .rst_n        (block_rst_n[RST_STORE]),
     .test_enable  (scan_en),
     .valid        (valid),
     .present      (present),
@@ -296,7 +312,7 @@ module tiv_top
     .KEY_BITS (KEY_BITS)
   ) u_ranking (
     .clk          (clk),
-    .rst_n        (block_rst_n),
+    .rst_n        (block_rst_n[RST_RANKING]),
     .test_enable  (scan_en),
     .start        (batch_start),
     .survivor     (survivor),

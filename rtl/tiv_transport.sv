@@ -2,7 +2,7 @@ module tiv_transport
   import tiv_pkg::*;
 (
   input  logic                              clk,
-  input  logic                              rst_n,
+  input  logic [SECTORS-1:0]                rst_n,
   input  logic [SECTORS-1:0]                tile_valid,
   input  logic [SECTORS-1:0]                tile_present,
   input  logic [SECTORS-1:0]                tile_vetoed,
@@ -27,22 +27,25 @@ module tiv_transport
   logic [SECTORS-1:0][PHI_BITS-1:0] phi_near;
   logic [SECTORS-1:0][Z0_BITS-1:0] z0_near;
 
-  // two register stages, since the farthest tiles lie more than a cycle of wire from the ranking
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_near <= '0;
-      present_near <= '0;
-      vetoed_near <= '0;
-      valid <= '0;
-      present <= '0;
-      vetoed <= '0;
-    end else begin
-      valid_near <= tile_valid;
-      present_near <= tile_present;
-      vetoed_near <= tile_vetoed;
-      valid <= valid_near;
-      present <= present_near;
-      vetoed <= vetoed_near;
+  // two register stages, since the farthest tiles lie more than a cycle of wire from the ranking;
+  // each sector's flags take the reset copy of its tile, which lies on their way
+  for (genvar sector = 0; sector < SECTORS; sector++) begin : g_flags
+    always_ff @(posedge clk) begin
+      if (!rst_n[sector]) begin
+        valid_near[sector] <= 1'b0;
+        present_near[sector] <= 1'b0;
+        vetoed_near[sector] <= 1'b0;
+        valid[sector] <= 1'b0;
+        present[sector] <= 1'b0;
+        vetoed[sector] <= 1'b0;
+      end else begin
+        valid_near[sector] <= tile_valid[sector];
+        present_near[sector] <= tile_present[sector];
+        vetoed_near[sector] <= tile_vetoed[sector];
+        valid[sector] <= valid_near[sector];
+        present[sector] <= present_near[sector];
+        vetoed[sector] <= vetoed_near[sector];
+      end
     end
   end
 

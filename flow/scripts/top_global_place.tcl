@@ -40,6 +40,69 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 utl::info FLW 72 "$moved link port buffers moved to the channels east of their bands' first tiles"
+
+# Each copy of the registered core reset goes to the middle of its loads, with
+# the inverters and buffers that synthesis put in a line after its register
+# (the buffer trees behind them stay where the placer put them): the long leg
+# is then the one from the synchronizer, and the leg into a tile or a block,
+# which the tile's input budget and the clock gates' early clock make the
+# tighter one, stays short.
+proc reset_copy_tree {flop} {
+  set line [list $flop]
+  set in_line 1
+  set buffers 0
+  set sinks {}
+  set nets [lmap iterm [$flop getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    if {[llength $loads] != 1} {
+      set in_line 0
+    }
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {[regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+        if {$in_line} {
+          lappend line $inst
+        }
+        lappend nets [[$inst findITerm Y] getNet]
+        incr buffers
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$buffers > 1000} {
+      utl::error FLW 109 "more than 1000 buffers after reset copy [$flop getName]"
+    }
+  }
+  if {![llength $sinks]} {
+    utl::error FLW 110 "reset copy [$flop getName] has no loads"
+  }
+  return [list $line $sinks]
+}
+set copies 0
+foreach flop [$block getInsts] {
+  if {![regexp {^block_rst_n\\?\[\d+\\?\]\$_DFF_P_$} [$flop getName]]} continue
+  lassign [reset_copy_tree $flop] cells sinks
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  foreach cell $cells {
+    set box [$cell getBBox]
+    $cell setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+  }
+  incr copies
+}
+if {$copies != $reset_copies} {
+  utl::error FLW 112 "$copies copies of the core reset found, $reset_copies expected"
+}
+utl::info FLW 113 "$copies copies of the core reset moved to the middle of their loads"
 move_into_channels
 
 estimate_parasitics -placement

@@ -43,11 +43,21 @@ proc driver_of {iterm} {
   }
   utl::error FLW 78 "[[$iterm getNet] getName] has no driver"
 }
+proc driver_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
 set removed {}
 set plans {}
+set unloaded 0
 foreach bterm [$block getBTerms] {
-  if {![regexp {^trk_word\[(\d+)\]$} [$bterm getName] -> bit]} continue
-  set sector [expr {$bit / 96}]
+  if {![regexp {^trk_(word|valid)\[(\d+)\]$} [$bterm getName] -> kind bit]} continue
+  set width [expr {$kind eq "word" ? 96 : 2}]
+  set sector [expr {$bit / $width}]
   foreach sectors $band_sectors {
     if {$sector in $sectors} {
       set first_sector [lindex $sectors 0]
@@ -55,10 +65,37 @@ foreach bterm [$block getBTerms] {
   }
   if {$sector == $first_sector} continue
   set tile [$block findInst "g_sector\\\[$sector\\\].u_tile"]
-  set pin_name "trk_word\[[expr {$bit % 96}]\]"
+  set pin_name "trk_$kind\[[expr {$bit % $width}]\]"
   set tile_pin [$tile findITerm $pin_name]
-  # the chain of buffers from the port to the tile pin
+  # The valid bits also reach the top's word counters, so the tile pin is
+  # taken off the buffers that repair put on the way and joins the port
+  # buffer's output, and the buffers that then drive nothing are removed.
   set net [$bterm getNet]
+  if {$kind eq "valid"} {
+    set port_buffers [lmap iterm [$net getITerms] {$iterm getInst}]
+    if {[llength $port_buffers] != 1} {
+      utl::error FLW 114 "[$bterm getName] drives [llength $port_buffers] cells, not its port buffer alone"
+    }
+    set port_buffer [lindex $port_buffers 0]
+    set port_net [[$port_buffer findITerm Y] getNet]
+    set old_net [$tile_pin getNet]
+    if {$old_net ne $port_net} {
+      $tile_pin disconnect
+      $tile_pin connect $port_net
+      while {![llength [lmap iterm [$old_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+        set driver [driver_of_net $old_net]
+        if {$driver eq "" || $driver eq $port_buffer || ![string match BUF* [[$driver getMaster] getName]]} break
+        set next_net [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_net
+        set old_net $next_net
+        incr unloaded
+      }
+    }
+    lappend plans [list $port_buffer $tile $tile_pin [dict get $tile_link_pins $sector $pin_name] $first_sector]
+    continue
+  }
+  # the chain of buffers from the port to the tile pin
   set chain {}
   while {1} {
     set loads {}
@@ -111,6 +148,7 @@ foreach plan $plans {
   }
 }
 utl::info FLW 77 "link words: [llength $removed] buffers removed, $inserted repeaters placed in the channels"
+utl::info FLW 115 "valid bits: $unloaded buffers left without loads removed"
 
 # scan_en and test_mode are constant in either mode, so the timer sees no slew
 # on them: free them while their trees to the tiles and the flops are buffered

@@ -30,6 +30,9 @@ set keepout_halo 2.0
 set band_sectors {{0 1 2 3 4} {5 6 7 8 9} {10 11 12 13 14 15}}
 set max_aspect_ratio 1.2
 set tap_distance 25
+# registered copies of the core reset: one for each tile (with its sector's transport flags) and for each of
+# the top's eight other clk blocks
+set reset_copies 24
 
 # pins
 set pin_pitch 0.192
