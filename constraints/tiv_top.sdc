@@ -54,7 +54,7 @@ set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] tile_scan_in[*
 set_input_delay {*}$core_outside -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] tile_scan_out[*]}]
-set_output_delay {*}$core_outside -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside -max $scan_output_budget $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[3]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[3]}]

@@ -7,4 +7,8 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 set scan_budget 500
+# In operation the scan outputs carry the last flip-flop of each chain, which
+# nothing outside samples; their budget only keeps them timed, and a tile of
+# the north band reaches the south edge through about 370 ps of wire.
+set scan_output_budget 300
 source constraints/tiv_top.sdc

@@ -7,4 +7,5 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 set scan_budget 4000
+set scan_output_budget 4000
 source constraints/tiv_top.sdc

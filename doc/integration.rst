@@ -46,6 +46,8 @@ Timing at the boundary
      - 550 ps output delay to the serializer, 0 ps minimum
    * - ``apb_*``
      - 4 ns input and output delay against ``pclk``
+   * - scan ports
+     - 4 ns input and output delay in shift; in operation 500 ps input delay and 300 ps output delay, since nothing outside samples the scan outputs then (chain 3 against ``pclk`` with the APB budget)
 
 Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver and every output with a 10 fF load on ``cand_*`` and 5 fF elsewhere.
 

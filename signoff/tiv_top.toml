@@ -35,10 +35,11 @@ modes = ["func", "shift"]
 input_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 
+# in operation nothing outside samples the scan outputs
 [[timing.port]]
 name = ["scan_out*", "tile_scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.3]
 load_ff = 5.0
 
 [[timing.port]]

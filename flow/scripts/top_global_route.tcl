@@ -48,11 +48,21 @@ if {$overflow > 0} {
   utl::error FLW 51 "global route left $overflow overflow, see $reports/global_route_congestion.rpt"
 }
 
-# repair with global-route parasitics at both corners
+# repair with global-route parasitics at both corners; the router follows
+# every new net from here on, since one that it does not know stops the
+# legalizer below (a segfault in GlobalRouter::addDirtyNet when the
+# incremental route started only after the hold repair)
+global_route -start_incremental
 repair_design -max_wire_length $repeater_distance
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+# With global-route parasitics every hold buffer reroutes its nets and the
+# router then checks the usage of every edge of the die's grid (a stack taken
+# 40 minutes into the repair stood in FastRouteCore::check2DEdgesUsage below
+# RepairHold::makeHoldDelay, still on its first pass of 676 endpoints), so
+# hold is repaired with placement parasitics; the routed top's ECO stage
+# repairs hold again with extracted parasitics.
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
-global_route -start_incremental
 move_into_channels
 detailed_placement -max_displacement $legalize_displacement
 global_route -end_incremental -congestion_report_file $reports/global_route_repaired_congestion.rpt
