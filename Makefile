@@ -228,9 +228,12 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/scripts/top_route.tcl
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/scripts/top_eco.tcl flow/scripts/eco_round.tcl $(TOP_REPORTS) $(TOP_SETTINGS)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log flow/scripts/top_eco.tcl
 
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/eco.odb \
+# TOP_FINAL_INPUT=route takes the routed database past an ECO stage that failed
+TOP_FINAL_INPUT ?= eco
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/$(TOP_FINAL_INPUT).odb \
 		flow/scripts/top_final.tcl $(TOP_REPORTS) $(TOP_SETTINGS)
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/final.log flow/scripts/top_final.tcl
+	FINAL_INPUT=$(TOP_FINAL_INPUT) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/final.log flow/scripts/top_final.tcl
 
 # the tiles' own GDS replaces their abstracts in the stream
 TOP_LAYOUT_TECH := $(TOP_BUILD)/objects/klayout.lyt
@@ -250,7 +253,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_LAYOUT_TECH) $(TILE_GDS) fl
 		2>&1 | tee $(TOP_BUILD)/logs/gds_check.log
 
 $(TOP_BUILD)/top.png: $(TOP_BUILD)/final.gds flow/scripts/picture.py
-	klayout -zz -rd gds=$< -rd png=$@ -r flow/scripts/picture.py
+	klayout -zz -rd gds=$< -rd png=$@ -rd size=1000x870 -r flow/scripts/picture.py
 
 # hand-off views of the top: abstract, Liberty of each corner in a session of its own, netlist, SPEF, GDS and SDC
 TOP_HANDOFF := $(TOP_BUILD)/handoff

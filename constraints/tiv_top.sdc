@@ -39,11 +39,19 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 set core_controls [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_outside -max 500 $core_controls
 set_input_delay {*}$core_outside -min 0 $core_controls
-# The core reset is asserted asynchronously at its synchronizer, so its
-# budget counts from the clock pin. From the registers' mean arrival, the
-# latency bound of its release below would also carry the clock latency.
-set_input_delay -clock clk -max 500 [get_ports rst_n]
-set_input_delay -clock clk -min 0 [get_ports rst_n]
+# In operation the core reset is asserted asynchronously at its synchronizer,
+# so its budget counts from the clock pin. From the registers' mean arrival,
+# the latency bound of its release below would also carry the clock latency.
+# In shift the synchronizer is bypassed and rst_n reaches the registers as a
+# synchronous input, so its budget counts from the mean arrival like the
+# others (from the pin, hold at FF read -321 ps at the reset copies).
+if {$reset_from_pin} {
+  set reset_outside [list -clock clk]
+} else {
+  set reset_outside $core_outside
+}
+set_input_delay {*}$reset_outside -max 500 [get_ports rst_n]
+set_input_delay {*}$reset_outside -min 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside -max 4000 [get_ports presetn]
 set_input_delay {*}$apb_outside -min 0 [get_ports presetn]
 
@@ -67,8 +75,11 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[3]}]
 # synchronizer's clock instead of a recovery check, and removal is not
 # checked. In shift the bypassed resets keep their checks at the registers.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins] 998
+# removal of the core reset is not checked, since its release is bounded above
 set_false_path -hold -from [get_ports rst_n] -to [all_registers -async_pins]
+# the APB reset's release is bounded by one period of pclk
 set_max_delay -ignore_clock_latency -from [get_ports presetn] -to [all_registers -async_pins] 10000
+# removal of the APB reset is not checked, since its release is bounded above
 set_false_path -hold -from [get_ports presetn] -to [all_registers -async_pins]
 
 # clock domain crossings
@@ -77,6 +88,9 @@ set_false_path -hold -from [get_ports presetn] -to [all_registers -async_pins]
 # capturing clock, so a held word settles within the two cycles that its
 # synchronized qualifier takes, and hold is not checked across the crossing.
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 998
+# no hold check from pclk to clk, since every crossing word is held or synchronized
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# from clk to pclk, bounded by one period of pclk
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 10000
+# no hold check from clk to pclk, since every crossing word is held or synchronized
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -6,6 +6,7 @@ set_case_analysis 0 [get_ports test_mode]
 # in operation every scan flop captures its functional input and each clock gate follows its enable
 set_case_analysis 0 [get_ports scan_en]
 
+set reset_from_pin 1
 set scan_budget 500
 # In operation the scan outputs carry the last flip-flop of each chain, which
 # nothing outside samples; their budget only keeps them timed, and a tile of

@@ -6,6 +6,7 @@ set_case_analysis 1 [get_ports test_mode]
 # shift selects the chain input of every scan flop and opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
 
+set reset_from_pin 0
 set scan_budget 4000
 set scan_output_budget 4000
 source constraints/tiv_top.sdc

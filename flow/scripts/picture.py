@@ -18,4 +18,7 @@ for number, colour in colours.items():
     view.insert_layer(view.end_layers(), node)
 
 view.zoom_fit()
-view.save_image(png, 500, 1000)
+# the tile is twice as tall as wide, the top about as wide as tall
+size = globals().get("size", "500x1000")
+width, height = (int(number) for number in size.split("x"))
+view.save_image(png, width, height)

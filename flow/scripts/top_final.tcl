@@ -1,4 +1,5 @@
-set input_stage eco
+# the ECO's database, or the routed one where TOP_FINAL_INPUT names it
+set input_stage [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "eco"}]
 set corners {SS FF}
 set ::clock_tree_built 1
 source flow/scripts/top_open.tcl
