@@ -74,7 +74,10 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[3]}]
 # synchronizers, so that release is bounded by one period of the
 # synchronizer's clock instead of a recovery check, and removal is not
 # checked. In shift the bypassed resets keep their checks at the registers.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins] 998
+# one period of clk in either mode (in shift, 998 ps read -102.3 ps of recovery
+# from the 500 ps budget at the mean arrival)
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins] \
+  [get_property [get_clocks clk] period]
 # removal of the core reset is not checked, since its release is bounded above
 set_false_path -hold -from [get_ports rst_n] -to [all_registers -async_pins]
 # the APB reset's release is bounded by one period of pclk
