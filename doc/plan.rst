@@ -68,7 +68,7 @@ Clocks, modes and resets
 
 In ``shift`` the ports ``test_mode`` and ``scan_en`` are held at 1. Both modes carry an uncertainty of 30 ps for setup and 8 ps for hold on every clock, and derates of 5% early and late on cells and nets. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF.
 
-Each reset port is asserted asynchronously and released through a two-stage synchronizer, which ``test_mode`` bypasses. These synchronizer stages are the only flip-flops with an asynchronous reset, because no scan flip-flop of the library has one. Control registers use the synchronized reset synchronously and datapath registers have none. The clock-gate wrapper forces its gate open while the reset of its domain is active, so that gated registers see their reset. The top registers the core reset once more and sends it to the tiles, whose ``rst_n`` is therefore synchronous.
+Each reset port is asserted asynchronously and released through a two-stage synchronizer, which ``test_mode`` bypasses. These synchronizer stages are the only flip-flops with an asynchronous reset, because no scan flip-flop of the library has one. Control registers use the synchronized reset synchronously and datapath registers have none. The clock-gate wrapper forces its gate open while the reset of its domain is active, so that gated registers see their reset. The top registers the core reset once more and sends it to the tiles, whose ``rst_n`` is therefore synchronous. That register stands in 24 copies under ``keep``, one for each tile (which also resets its sector's flags in the transport) and one for each other ``clk`` block of the top, and the flow places each copy at the middle of its loads.
 
 Only these signals cross between ``pclk`` and ``clk``:
 

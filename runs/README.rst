@@ -136,3 +136,43 @@ Each row is a run that decided something. Setup and hold are the worst slack at 
      - 0
      - 10,668
      -
+   * - r10
+     - 3b02361
+     - tile, on the RTL of the freeze
+     - routed, whole sign-off run
+     - +14.4 ps
+     - 0
+     - +8.3 ps (FF)
+     - 0
+     - 0
+     - 4,143.4 um2
+   * - r10
+     - c4507cb
+     - top
+     - global route, repaired
+     - -122.9 ps
+     - -3,628.5 ps
+     - -28.1 ps (FF)
+     - 0
+     -
+     -
+   * - r10
+     - c4507cb
+     - top
+     - detailed route, 14 passes
+     - -51.2 ps (extracted)
+     - -411.2 ps
+     - -32.3 ps (FF)
+     - 0
+     - 0
+     -
+   * - r10
+     - bdf4707
+     - top
+     - routed, sign-off without drc
+     - -50.4 ps
+     - -409.4 ps
+     - -32.8 ps (FF)
+     - 0
+     - not completed
+     - 6,317.1 um2

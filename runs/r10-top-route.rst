@@ -1,7 +1,12 @@
 Top routed to GDS and signed off in both modes
 ==============================================
 
-The top was rebuilt from synthesis with the RTL and flow changes below, routed, taken through its ECO stage to GDS and run through ``signoff``. The figures come from commit COMMIT_ROUTE unless a section names another, with 4 threads a stage and 12 for the top's detailed route. The tile is the one of r09, signed off again on the RTL of this record.
+The top was rebuilt from synthesis with the RTL and flow changes below, routed without violations, streamed to GDS and run through ``signoff``; its ECO stage ran and did not converge. The figures of the flow come from the scripts of commit c4507cb (synthesis and placement unchanged since 3b02361) unless a section names another, with 4 threads a stage and 12 for the top's detailed route. The tile is the one of r09, signed off again on the RTL of this record.
+
+Tile
+----
+
+The RTL changes below touch only the top, but the tile's bench runs inside the top's, so the tile was signed off again: ``signoff run signoff/tiv_tile.toml -j 6`` on the routed tile of r09 ended with SIGNOFF PASS (27 passed), and its record check found all 16 figures of ``runs/signoff.csv`` again (setup +14.4 ps, hold +8.3 ps at FF).
 
 RTL changes
 -----------
@@ -135,9 +140,70 @@ The GDS holds the top and the tiles' own GDS (``make top-gds``), and the picture
 Sign-off
 --------
 
-SIGNOFF
+The top's sign-off ran on the routed top with the tile's views, in both modes, in three parts. The run of commit f3861be covered every check but drc; a second run of commit bdf4707 repeated the timing checks after the shift-mode fix below, and the run with ``--record`` wrote the top's figures to ``runs/signoff.csv``. drc ran apart and did not finish.
+
+The first run of commit c4507cb had found, each mended before the next:
+
+* crossings: no ``[[crossing]]`` entry at the top (438 crossings). The synchronizers, the two reset synchronizers, the core reset's synchronizer into ``pclk`` and the configuration and snapshot words, held and qualified by synchronized controls, are now listed, and the check passes (8 of 8).
+* structure: 14 unread inputs, ``apb_pwdata[31:18]``, which no register of the map stores; listed under ``[[allow]]``.
+* macros: the top was routed with the tile's abstract less its M5 and M6 obstructions, which the top draws as its own routing obstructions (r07). The check compares the layout with the abstract it was made with, so ``[[macro]]`` now names that abstract; drc reads the tile's full GDS.
+* exceptions: two false paths without a comment of their own.
+* sdc and slack: in shift, ``rst_n`` counted from the clock pin, which read -321.1 ps of hold at FF on the reset copies, since the bypassed synchronizer makes it a synchronous input there. It now counts from the mean arrival in shift, and its release bound is one period of ``clk`` in either mode (with 998 ps in shift it read -102.3 ps of recovery).
+
+The runs of commits f3861be and bdf4707 then read::
+
+    FAIL  slack        29 of 36 items passed
+        fail setup/func/SS: -0.050368 ns, trk_valid[30] to u_status_counters.link_valid[30]$_SDFF_PN0_/D; 43 of 13066 endpoints miss, by 0.4094 ns in all
+        fail hold/func/SS: -0.018066 ns, tile_scan_in[35] to g_sector[4].u_tile/scan_in[3]; 23 of 13061 endpoints miss
+        fail hold/func/FF: -0.032792 ns, trk_word[970] to g_sector[10].u_tile/trk_word[10]; 447 of 13061 endpoints miss, by 3.75 ns in all
+        (the same hold items in shift, and at TT)
+    FAIL  clocks       11 of 16 items passed
+        fail port_skew/func/SS/clk: 0.070153 ns (at most 0.0499), block_rst_n[4]$_DFF_P_/CLK at 0.6248, mean 0.5547; 3 of 161 port registers over
+        fail slew/func/TT: 91.089 ps (at most 60), u_candidate_store.g_sector[4].g_rank[0].entry_payload[11]$_DFF_P_/CLK; 240 of 4947 pins over
+    FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 2 pins over; worst place17525/A 0.3588 ns (at most 0.32), _18150_/Y 0.3552 ns (at most 0.32)
+    PASS  ir           drop/VDD 0.27129 % (at most 2.5), drop/VSS 0.29771 % (at most 2.5), with the 152 bumps as sources (R15)
+    PASS  lvs, grid, routing, crossings, structure, equiv, gatesim, bench, coverage, mutants, macros, power, levels, goals, sdc, constrained, exceptions
+
+The run with ``--record`` on the committed configuration and ``signoff/pending`` (every check but drc and mutants, which had passed in the run of f3861be on the same RTL) ended::
+
+    SIGNOFF PARTIAL tiv_top (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record; not run: mutants, drc
+
+Its figures: setup -50.4 ps at SS, hold -32.8 ps at FF, 19,261 cells of the top's own logic from synthesis, cell area 6,317.1 um2, wire length 1,098,100 um, 61.4 mW, 26,732 timed endpoints. The top's clocks check (R8) fails on the reset copies' skew and the candidate store's clock slew above; the tiles' clock pins are within it.
+
+drc splits the top's GDS into 394 windows. With 4 jobs it had finished 107 after about 35 minutes, which puts a whole run at about two hours, and it was stopped. Those 107 windows already held 178,519 markers, mostly via rules::
+
+    V7.M8.AUX.2 61530, V6.M7.AUX.2 37044, V4.M5.AUX.2 30842, V5.M6.AUX.2 18292, V2.M3.AUX.2 15442,
+    LIG.S.4-5 5129, M4.S.5 2710, V1.S.4 1074, GCUT.AUX.1 272, M5.S.5 188, GATE.S.1 120
+
+The stream's log shows no lost via, and the tile's own GDS passes drc, so the cause lies in the top's layout or its stream and is not yet found. These items stand in ``signoff/pending``.
 
 Own checks
 ----------
 
-OWN_CHECKS
+On the routed top and tile (``final.odb``, ``final.v``, ``final.spef``):
+
+* ``make top-scan-sim``: 4 chains of 1,603, 1,603, 1,603 and 134 flip-flops shifted, 4 passed.
+* ``make top-check-slvt``: 12.82% SLVT of 37,001 cells, against 25%.
+* ``make top-check-floorplan`` (on the placed top): every verdict passed, with 17 channels at most 9.72 um and the aspect ratio 1.163.
+* ``make flat-timing``, both netlists with the SPEF of each tile instance, a session for each mode and corner (the first sessions ran on commit c4507cb's SDC, the shift sessions again on bdf4707's)::
+
+      func SS:  setup WNS -115.4 ps (262 endpoints), hold WNS -2.5 ps (3)
+                accumulate loop +78.5 ps in each of the 16 instances
+                link setup g_sector[4] -74.2 ps, g_sector[9] -93.7 ps   (R13)
+      func FF:  setup +103.3 ps, hold WNS -26.9 ps (315 endpoints)
+                link hold: sectors 10 and 11 -15.0 and -2.4 ps, the other 14 from +9.9 to +127.5 ps   (R8)
+      shift SS: setup +828.4 ps, hold +0.4 ps
+      shift FF: setup +915.8 ps, hold WNS -25.0 ps (95 endpoints)
+                link hold: sectors 5, 10 and 11 -0.1, -25.0 and -12.5 ps
+
+  Flat setup reads 65 ps worse than sign-off with the tile's Liberty views, on the links into the tiles, where the views' setup arcs stand for the tile's internal paths. It was seen to fail on an empty SPEF: ``FAIL  TOP_SPEF /tmp/empty.spef is missing, unreadable or empty``.
+* The accumulate loop of every instance meets setup in flat timing, so that item of R13 holds; the sector 4 and 9 links do not.
+
+Placed cells by kind (R14), from the flow's cell reports::
+
+    place:                 logic 17767 (flops 4947, clock gates 58), port buffers 2032, clock buffers 0,   repeaters 10276 (6907 in channels), SLVT 10.0%
+    cts:                   logic 17767 (flops 4947, clock gates 58), port buffers 2032, clock buffers 854, repeaters 15542 (8524 in channels), SLVT 12.3%
+    global route, repaired: logic 17767 (flops 4947, clock gates 58), port buffers 2032, clock buffers 854, repeaters 16342 (8853 in channels), SLVT 12.8%
+
+The stage report of the routed top counts fill and decap cells as logic (205,270), which is a fault of the report, not of the layout.

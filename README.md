@@ -6,20 +6,24 @@ Sotol-TIV finds isolated tau candidates among the tracks of each bunch crossing 
 
 The routed two-seed tile, 61.56 x 123.12 um, with M3 (blue), M4 (green), M5 (red) and M6 (yellow); the horizontal M6 strap pairs bound the corridors that the top uses for its link buses. The picture is made by `flow/scripts/picture.py` (`make picture`) from `build/tiv_tile/final.gds`.
 
+![Routed top, M3 to M6](doc/images/tiv_top.png)
+
+The routed top of record r10, 476.71 x 409.86 um, with the sixteen tiles' own GDS in three bands, the keep-out (black, west of the die's centre) and the control strip along the south edge, in the same colours; made by `make top-picture` from `build/tiv_top/final.gds`.
+
 ## Targets
 
-Figures come from the runs named in the last column, recorded in `runs/`. The tile figures are from its recorded sign-off run (record r04, repeated exactly on a rebuilt tile in r09) and its corridor-loading check (r08). The top has its clock trees and a global route without overflow (record r09), so its timing is estimated from global-route parasitics; it is not yet detail-routed.
+Figures come from the runs named in the last column, recorded in `runs/`. The tile figures are from its recorded sign-off run (record r04, repeated exactly in r09 and r10) and its corridor-loading check (r08). The top's figures are from its sign-off run on the routed top and from flat timing (record r10).
 
 | Target | Requirement | Tile | Top | Run |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.998 ns, setup slack >= 0 | +14.4 ps, sign-off | -71.4 ps on its own paths, -132.5 ps on the links, -72.7 ps on the configuration into the tiles, at global route | r04, r09 |
-| hold at SS and FF | >= 0 | +17.4 ps, +8.3 ps | -13.8 ps at SS, -28.5 ps at FF at global route, before the ECO | r04, r09 |
-| accumulate loop, every instance after routing | > 0 at SS | +76.0 ps in the tile alone, +73.5 ps with the corridors loaded | flat timing not yet run | r04, r08 |
-| uncertainty, derates | 30 ps setup, 8 ps hold, 5% | in the SDC, sign-off's sdc check passes | in the SDC, early sign-off passes | r04, CI |
-| port budgets | 450 ps in, 550 ps out, APB 4 ns | tile budgets 750, 600 and 500 ps | in the SDC, early sign-off passes | CI |
-| scan | 8 chains a tile, 4 at the top | 8 chains of 411 and 412 flops, shift simulated | 4 chains, shift simulated | r03 |
-| SLVT share | <= 25% of cells | 12.9% | 9.3%, placed | r03, r05 |
-| static IR drop | <= 3% per rail (0.5% tile, 2.5% top) | 0.28% on VDD and VSS | not yet run | r04 |
+| core clock at SS, 0.63 V, 100 C | 0.998 ns, setup slack >= 0 | +14.4 ps, sign-off | -50.4 ps in sign-off with the tile's Liberty views, -115.4 ps in flat timing | r04, r10 |
+| hold at SS and FF | >= 0 | +17.4 ps, +8.3 ps | -18.1 ps at SS, -32.8 ps at FF in sign-off, without the ECO | r04, r10 |
+| accumulate loop, every instance after routing | > 0 at SS | +76.0 ps in the tile alone, +73.5 ps with the corridors loaded | +78.5 ps in each of the 16 instances, flat | r04, r08, r10 |
+| uncertainty, derates | 30 ps setup, 8 ps hold, 5% | in the SDC, sign-off's sdc check passes | in the SDC, sign-off's sdc check passes | r04, r10 |
+| port budgets | 450 ps in, 550 ps out, APB 4 ns | tile budgets 750, 600 and 500 ps | in the SDC, sign-off's sdc check passes | r10 |
+| scan | 8 chains a tile, 4 at the top | 8 chains of 411 and 412 flops, shift simulated | 4 chains of 1,603, 1,603, 1,603 and 134 flops, shift simulated on the routed top | r03, r10 |
+| SLVT share | <= 25% of cells | 12.72%, routed | 12.82%, routed | r09, r10 |
+| static IR drop | <= 3% per rail (0.5% tile, 2.5% top) | 0.28% on VDD and VSS | 0.27% on VDD, 0.30% on VSS, with the 152 bumps as sources | r04, r10 |
 | tile outline, utilization | 2:1, 58% | 61.56 x 123.12 um, 58.2% | | r04 |
 | tile routing layers | M1 to M6 | M2 to M6 signals, M6 supply pins | | r04 |
 | top aspect ratio, channels | <= 1.2, <= 10 um | | 476.71 x 409.86 um, 1.163, channels at most 9.72 um with the tiles on the routing tracks | r09 |
@@ -29,19 +33,21 @@ Figures come from the runs named in the last column, recorded in `runs/`. The ti
 
 ## Status
 
-The figures above come from commit 35cbff3 and the runs recorded in `runs/` (tile: r04, r08 and r09, top: r09), and the floorplan figures from commit 74c3368. RTL freeze is not declared yet.
+RTL freeze is declared at commit 3b02361: after it, an RTL change needs a reason from a report, a review or a failing test. The tile figures come from its sign-off run on that RTL (r10, equal to r04 and r09 in all 16 recorded figures); the top's come from the routed top of commit c4507cb and its sign-off runs at commits f3861be and bdf4707 (record r10), unless a row names another run.
 
 Closed:
-- The tile is signed off: `signoff run signoff/tiv_tile.toml` ended with SIGNOFF PASS on the database rebuilt from the committed scripts (setup +14.4 ps, hold +8.3 ps at FF, IR 0.28%, DRC and LVS pass, mutants 29 of 30 and 19 of 20, coverage 100%). A rebuild from synthesis on a new machine gave the same 16 figures of `runs/signoff.csv` (r09). The tile's ECO stage runs on the routed tile and leaves 0 routing violations.
-- The specification, the reference model, the RTL of both levels at full size with `SEEDS` = 2, and the testbench; coverage and mutants of both levels run in CI.
-- The own checks of scan shift, reset states and SLVT share, the tile's corridor loading and both floorplan checks pass on the current databases (r09). The top's floorplan check now also verifies that every tile pin stands on a routing track of its layer.
-- The top's clock trees: the registers' tree from the tree builder and the tiles' tree drawn by the flow, with the tiles' registers within +1.2 ps of the top's mean at SS (R8's balance). The top's global route ends without overflow.
+- The tile is signed off: `signoff run signoff/tiv_tile.toml` ended with SIGNOFF PASS on the RTL of the freeze (setup +14.4 ps, hold +8.3 ps at FF, IR 0.28%, DRC and LVS pass, coverage 100%), and its record check found all 16 figures of `runs/signoff.csv` again.
+- The top is routed to GDS: 0 detailed-route violations after 14 passes, the GDS holds the tiles' own GDS, the hand-off views (`make top-handoff`: abstract, Liberty at SS and FF each from a session of its own, netlist, SPEF, GDS, SDC) are built from it, and LVS, grid, IR drop with the bumps as sources (R15), crossings, structure, equivalence, gate-level simulation, bench, coverage, macros and power pass in the top's sign-off run.
+- The RTL changes that the top's runs called for (r09, r10): a registered copy of the core reset for each tile and each block of the top, placed at the middle of its loads, and the transport's flags reset by the copy of their sector's tile.
+- Flat timing across the hierarchy (`make flat-timing`, both netlists and the SPEF of each tile instance) runs at SS and FF in both modes; the accumulate loop meets setup in all sixteen instances (+78.5 ps at SS). It was seen to fail on an empty SPEF.
+- The own checks of scan shift (8 tile chains and 4 top chains on the routed databases), reset states, SLVT share (12.72% tile, 12.82% top), both floorplans and the tile's corridor loading pass.
 
-Open (the first full pass of the top is not done):
-- The top's detailed route on the first floorplan stalled at 10,668 violations, because the tiles stood off the top's M4, M5 and M6 tracks. The floorplan now puts every tile pin on a track; the top has not yet been routed on it.
-- Setup at global route misses on the links (-132.5 ps, the valid bits to sector 15 with 446 ps of top routing), the configuration (-72.7 ps) and the reset (-70.4 ps) into the tiles and a reset path into a clock gate (-71.4 ps). Both clock trees start at the clock pin and share nothing after it, so the 5% derates act on about 600 ps of launch and capture latency each. Hold at FF misses by up to 28.5 ps on scan inputs in the candidate store before the ECO stage.
-- Not yet run at the top: GDS, ECO, the sign-off run in both modes, IR drop with the bumps as sources (R15, `signoff/tiv_top.power.toml` from `scripts/bump_sources.tcl`), hold at FF on every link path and the clocks check (R8), flat timing across the hierarchy with every instance's accumulate loop and the sector 4 and 9 links (R13, `make flat-timing`, never yet run or seen to fail on a bad input), and the top's layout picture.
-- `make signoff` exists and rebuilds every level, runs sign-off at both levels and the own checks, but has not yet completed a run from a clean checkout.
+Open (listed in `signoff/pending` with their figures):
+- Setup at SS in operation: -50.4 ps in the top's sign-off run (43 endpoints, the valid bits of the far sectors to the word counters, the configuration to the far tiles), and -115.4 ps in flat timing, where the link paths of sectors 4 and 9 (R13) read -74.2 and -93.7 ps. Both trees start at the clock pin and share nothing after it, so the 5% derates act on about 600 ps of latency on each side.
+- Hold: -32.8 ps at FF on link words into the tiles of the north band (447 endpoints) and -18.1 ps at SS on tile scan inputs. The ECO stage that repairs them (533 hold buffers) did not converge in its incremental detailed route at the top (1,278,430 markers at 70% of its first pass), so the final views are taken from the routed database (`TOP_FINAL_INPUT=route`).
+- Clocks: the tiles' reset copies are port registers 59 to 70 ps after the mean arrival (limit 50 ps), and 240 clock pins in the candidate store see up to 91 ps of slew at TT (limit 60 ps). Electrical: 2 pins at 0.359 ns of slew against 0.32 ns.
+- The top's drc did not finish: 107 of its 394 windows held 178,519 markers, mostly the via rules V2.M3 to V7.M8 AUX.2, whose cause is not yet found (r10).
+- `make signoff` has not yet completed a run from a clean checkout (a whole run takes longer than one working session, with the top's drc about two hours of it).
 
 ## Running
 
@@ -52,9 +58,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's self-c
 | `make synth floorplan scan pdn global stitch place` | tile stages, each saving `build/tiv_tile/STAGE.odb` |
 | `make cts route final views eco` | tile clock tree, routing, GDS, views and ECO |
 | `make top-views top-synth top-floorplan ... top-place top-cts top-global-route` | top stages in `build/tiv_top/`, each saving its database |
-| `make top-route top-eco top-final top-gds top-handoff top-picture` | the top's detailed route, ECO, final views, GDS and hand-off views (not yet completed) |
+| `make top-route top-eco top-final top-gds top-handoff top-picture` | the top's detailed route, ECO, final views, GDS and hand-off views; `TOP_FINAL_INPUT=route` takes the final views from the routed database |
 | `make signoff` | every level rebuilt, sign-off at both levels and the own checks, with a summary in `build/signoff/make/summary.txt` |
-| `make corridor-loading`, `make flat-timing` | the tile's setup with loaded corridors; flat timing of the top (not yet run) |
+| `make corridor-loading`, `make flat-timing` | the tile's setup with loaded corridors; flat timing of the top at SS and FF in both modes |
 | `make check-floorplan`, `make top-check-floorplan` | the floorplan and scan targets of each level |
 | `make scan-sim`, `make top-scan-sim`, `make reset-xsim`, `make check-slvt`, `make top-check-slvt` | the own checks of scan shift, reset states and SLVT share |
 | `python3 tests/gen_cases.py` | regenerates the cases in `tests/cases` from the model |
