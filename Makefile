@@ -228,8 +228,9 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/scripts/top_route.tcl
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/scripts/top_eco.tcl flow/scripts/eco_round.tcl $(TOP_REPORTS) $(TOP_SETTINGS)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log flow/scripts/top_eco.tcl
 
-# TOP_FINAL_INPUT=route takes the routed database past an ECO stage that failed
-TOP_FINAL_INPUT ?= eco
+# The top's ECO round does not converge in its detailed route (record r10), so the
+# final views are taken from the routed database; TOP_FINAL_INPUT=eco takes the ECO's.
+TOP_FINAL_INPUT ?= route
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/$(TOP_FINAL_INPUT).odb \
 		flow/scripts/top_final.tcl $(TOP_REPORTS) $(TOP_SETTINGS)
@@ -356,12 +357,18 @@ flat-timing:
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF) OUT=$(OUT) \
 		THREADS=$(THREADS) scripts/flat_timing.sh
 
-# full sign-off: every level rebuilt to GDS, the command at each level, then the own checks
+# full sign-off: every level rebuilt to GDS, the command at each level, then the own checks.
+# The tile's flow comes first; then the tile's sign-off and own checks run beside the top's flow,
+# and the top's sign-off beside its own checks. Each step leaves a log and a status line, and a
+# step whose inputs failed still runs, so that it fails in its turn and is listed.
 SIGNOFF_LOGS := build/signoff/make
-SIGNOFF_STEPS := tile-flow tile-signoff top-flow bump-sources top-signoff scan-sim top-scan-sim reset-xsim \
-	check-slvt top-check-slvt check-floorplan top-check-floorplan corridor-loading flat-timing
+TILE_SIGNOFF_STEPS := tile-signoff scan-sim reset-xsim check-slvt check-floorplan corridor-loading
+TOP_SIGNOFF_STEPS := top-signoff top-scan-sim top-check-slvt top-check-floorplan flat-timing
+SIGNOFF_STEPS := tile-flow $(TILE_SIGNOFF_STEPS) top-flow bump-sources $(TOP_SIGNOFF_STEPS)
+# the top's drc runs in windows, one job each: about three minutes a window over 394 windows
+TOP_SIGNOFF_JOBS := 12
 
-.PHONY: signoff bump-sources
+.PHONY: signoff bump-sources $(addprefix so-,$(SIGNOFF_STEPS))
 
 # the bump sources are committed, so the rebuilt grid must give the same file
 bump-sources: $(TOP_BUILD)/pdn.odb
@@ -371,18 +378,31 @@ bump-sources: $(TOP_BUILD)/pdn.odb
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) DESIGN=tiv_tile final gds views eco picture > $(SIGNOFF_LOGS)/tile-flow.log 2>&1; \
-		echo $$? > $(SIGNOFF_LOGS)/tile-flow.status
-	signoff run signoff/tiv_tile.toml -j $(THREADS) --out build/signoff/tiv_tile.full \
-		> $(SIGNOFF_LOGS)/tile-signoff.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/tile-signoff.status
-	( $(MAKE) top-synth && $(MAKE) top-views TILE_VIEWS=build/tiv_tile/views && $(MAKE) top-gds top-picture top-handoff ) \
-		> $(SIGNOFF_LOGS)/top-flow.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/top-flow.status
-	$(MAKE) bump-sources > $(SIGNOFF_LOGS)/bump-sources.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/bump-sources.status
-	signoff run signoff/tiv_top.toml -j $(THREADS) --out build/signoff/tiv_top.full \
-		> $(SIGNOFF_LOGS)/top-signoff.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/top-signoff.status
-	for step in scan-sim top-scan-sim reset-xsim check-slvt top-check-slvt check-floorplan top-check-floorplan \
-			corridor-loading flat-timing; do \
-		$(MAKE) $$step DB=build/tiv_tile/final.odb TOP_DB=$(TOP_BUILD)/final.odb TOP_SCAN_DB=$(TOP_BUILD)/final.odb \
-			> $(SIGNOFF_LOGS)/$$step.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$step.status; \
-	done
+	-$(MAKE) -k -j 8 $(addprefix so-,$(SIGNOFF_STEPS))
 	bash scripts/ci_summary.sh $(SIGNOFF_LOGS) $(SIGNOFF_STEPS) | tee $(SIGNOFF_LOGS)/summary.txt
+
+# STEP_RUN runs a command for a step, with its log and status
+STEP_RUN = ( date -u +'start %FT%TZ'; $(2); code=$$?; date -u +'end %FT%TZ'; exit $$code ) \
+	> $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status
+OWN_DBS := DB=build/tiv_tile/final.odb TOP_DB=$(TOP_BUILD)/final.odb TOP_SCAN_DB=$(TOP_BUILD)/final.odb
+
+so-tile-flow:
+	$(call STEP_RUN,tile-flow,$(MAKE) DESIGN=tiv_tile final gds views eco picture)
+
+so-tile-signoff: so-tile-flow
+	$(call STEP_RUN,tile-signoff,signoff run signoff/tiv_tile.toml -j $(THREADS) --out build/signoff/tiv_tile.full)
+
+$(addprefix so-,scan-sim reset-xsim check-slvt check-floorplan corridor-loading): so-tile-flow
+	$(call STEP_RUN,$(@:so-%=%),$(MAKE) $(@:so-%=%) $(OWN_DBS))
+
+so-top-flow: so-tile-flow
+	$(call STEP_RUN,top-flow,$(MAKE) top-synth && $(MAKE) top-views TILE_VIEWS=build/tiv_tile/views && $(MAKE) top-gds top-picture top-handoff)
+
+so-bump-sources: so-top-flow
+	$(call STEP_RUN,bump-sources,$(MAKE) bump-sources)
+
+so-top-signoff: so-bump-sources
+	$(call STEP_RUN,top-signoff,signoff run signoff/tiv_top.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/tiv_top.full)
+
+$(addprefix so-,top-scan-sim top-check-slvt top-check-floorplan flat-timing): so-top-flow
+	$(call STEP_RUN,$(@:so-%=%),$(MAKE) $(@:so-%=%) $(OWN_DBS))

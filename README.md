@@ -44,7 +44,7 @@ Closed:
 
 Open (listed in `signoff/pending` with their figures):
 - Setup at SS in operation: -50.4 ps in the top's sign-off run (43 endpoints: a valid bit of sector 15 to the word counters at -50.4 ps, the configuration into sector 15 at -28.4 ps, a valid bit into sector 9 at -17.4 ps, and the ranking's own paths at -14.8 ps), and -115.4 ps in flat timing, where the link paths of sectors 4 and 9 (R13) read -74.2 and -93.7 ps. Both trees start at the clock pin and share nothing after it, so the 5% derates act on about 600 ps of latency on each side.
-- Hold: -32.8 ps at FF on link words into the tiles of the north band (447 endpoints) and -18.1 ps at SS on tile scan inputs. The ECO stage that repairs them (533 hold buffers) did not converge in its incremental detailed route at the top (1,278,430 markers at 70% of its first pass), so the final views are taken from the routed database (`TOP_FINAL_INPUT=route`).
+- Hold: -32.8 ps at FF on link words into the tiles of the north band (447 endpoints) and -18.1 ps at SS on tile scan inputs. The ECO stage that repairs them (533 hold buffers) did not converge in its incremental detailed route at the top (1,278,430 markers at 70% of its first pass), so the final views are taken from the routed database (the default of `TOP_FINAL_INPUT`).
 - Clocks: the tiles' reset copies are port registers 59 to 70 ps after the mean arrival (limit 50 ps), and 240 clock pins in the candidate store see up to 91 ps of slew at TT (limit 60 ps). Electrical: 2 pins at 0.359 ns of slew against 0.32 ns.
 - The top's drc did not finish: 107 of its 394 windows held 178,519 markers, mostly the via rules V2.M3 to V7.M8 AUX.2, whose cause is not yet found (r10).
 - `make signoff` has not yet completed a run from a clean checkout (a whole run takes longer than one working session, with the top's drc about two hours of it).
@@ -58,7 +58,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's self-c
 | `make synth floorplan scan pdn global stitch place` | tile stages, each saving `build/tiv_tile/STAGE.odb` |
 | `make cts route final views eco` | tile clock tree, routing, GDS, views and ECO |
 | `make top-views top-synth top-floorplan ... top-place top-cts top-global-route` | top stages in `build/tiv_top/`, each saving its database |
-| `make top-route top-eco top-final top-gds top-handoff top-picture` | the top's detailed route, ECO, final views, GDS and hand-off views; `TOP_FINAL_INPUT=route` takes the final views from the routed database |
+| `make top-route top-eco top-final top-gds top-handoff top-picture` | the top's detailed route, ECO, final views, GDS and hand-off views; the final views are taken from the routed database, or from the ECO's with `TOP_FINAL_INPUT=eco` |
 | `make signoff` | every level rebuilt, sign-off at both levels and the own checks, with a summary in `build/signoff/make/summary.txt` |
 | `make corridor-loading`, `make flat-timing` | the tile's setup with loaded corridors; flat timing of the top at SS and FF in both modes |
 | `make check-floorplan`, `make top-check-floorplan` | the floorplan and scan targets of each level |
