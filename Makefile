@@ -20,6 +20,15 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$
 CONSTRAINTS := $(wildcard constraints/$(DESIGN)*.sdc)
 SETTINGS := flow/$(DESIGN)/settings.tcl flow/scripts/open.tcl flow/scripts/checks.tcl $(CONSTRAINTS)
 
+# A stage is redone when the content of a source it reads changes, not its date: each
+# source has a checksum file under build/stamps that is rewritten only when the sum changes.
+# Paths under build/ and absolute paths (the kit, the flow) are taken by date.
+STAMPS := build/stamps
+.PHONY: FORCE
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(dir $@); sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+src = $(foreach f,$(1),$(if $(filter build/% /%,$(f)),$(f),$(STAMPS)/$(f).sum))
+
 .PHONY: synth floorplan scan pdn global stitch place cts route final gds views eco picture tile-signoff \
 	ci-flow check-floorplan clean-flow
 .DELETE_ON_ERROR:
@@ -32,29 +41,29 @@ global: $(BUILD)/global.odb
 stitch: $(BUILD)/stitch.odb
 place: $(BUILD)/placed.odb
 
-$(BUILD)/synth.odb: flow/$(DESIGN)/config.mk designs/$(DESIGN).json $(RTL) $(CONSTRAINTS)
+$(BUILD)/synth.odb: $(call src,flow/$(DESIGN)/config.mk designs/$(DESIGN).json $(RTL) $(CONSTRAINTS))
 	mkdir -p $(BUILD)/logs
 	$(ORFS) clean_synth
 	/usr/bin/time -f '%e s elapsed' $(ORFS) DONT_USE_CELLS='$(DONT_USE)' synth 2>&1 | tee $(BUILD)/logs/synth.log
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.odb flow/scripts/floorplan.tcl $(SETTINGS)
+$(BUILD)/floorplan.odb: $(call src,$(BUILD)/synth.odb flow/scripts/floorplan.tcl $(SETTINGS))
 	$(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log
 
-$(BUILD)/scan.odb: $(BUILD)/floorplan.odb flow/scripts/scan_swap.tcl $(SETTINGS)
+$(BUILD)/scan.odb: $(call src,$(BUILD)/floorplan.odb flow/scripts/scan_swap.tcl $(SETTINGS))
 	$(OPENROAD) flow/scripts/scan_swap.tcl 2>&1 | tee $(BUILD)/logs/scan.log
 
-$(BUILD)/pdn.odb: $(BUILD)/scan.odb flow/scripts/pdn.tcl $(SETTINGS)
+$(BUILD)/pdn.odb: $(call src,$(BUILD)/scan.odb flow/scripts/pdn.tcl $(SETTINGS))
 	$(OPENROAD) flow/scripts/pdn.tcl 2>&1 | tee $(BUILD)/logs/pdn.log
 
-$(BUILD)/global.odb: $(BUILD)/pdn.odb flow/scripts/global_place.tcl $(SETTINGS)
+$(BUILD)/global.odb: $(call src,$(BUILD)/pdn.odb flow/scripts/global_place.tcl $(SETTINGS))
 	$(OPENROAD) flow/scripts/global_place.tcl 2>&1 | tee $(BUILD)/logs/global.log
 
-$(BUILD)/stitch.odb: $(BUILD)/global.odb flow/scripts/scan_stitch.tcl $(SETTINGS)
+$(BUILD)/stitch.odb: $(call src,$(BUILD)/global.odb flow/scripts/scan_stitch.tcl $(SETTINGS))
 	$(OPENROAD) flow/scripts/scan_stitch.tcl 2>&1 | tee $(BUILD)/logs/stitch.log
 
-$(BUILD)/placed.odb: $(BUILD)/stitch.odb flow/scripts/place.tcl $(SETTINGS)
+$(BUILD)/placed.odb: $(call src,$(BUILD)/stitch.odb flow/scripts/place.tcl $(SETTINGS))
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
 
 # back end
@@ -72,44 +81,44 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 LAYOUT_TECH := $(BUILD)/objects/klayout.lyt
 BACK_END := flow/scripts/reports.tcl $(SETTINGS)
 
-$(BUILD)/cts.odb: $(BUILD)/placed.odb flow/scripts/cts.tcl $(BACK_END)
+$(BUILD)/cts.odb: $(call src,$(BUILD)/placed.odb flow/scripts/cts.tcl $(BACK_END))
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 
-$(BUILD)/route.odb: $(BUILD)/cts.odb flow/scripts/route.tcl $(BACK_END)
+$(BUILD)/route.odb: $(call src,$(BUILD)/cts.odb flow/scripts/route.tcl $(BACK_END))
 	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/route.odb flow/scripts/final.tcl $(BACK_END)
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(call src,$(BUILD)/route.odb flow/scripts/final.tcl $(BACK_END))
 	$(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
 
 # KLayout reads the LEF paths of its technology file from the DEF's folder
-$(LAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt
+$(LAYOUT_TECH): $(call src,$(PLATFORM_DIR)/KLayout/asap7.lyt)
 	mkdir -p $(dir $@)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) --reference-dir $(BUILD)
 
-$(BUILD)/final.gds: $(BUILD)/final.def $(LAYOUT_TECH) flow/scripts/stream.py flow/scripts/check_gds.py
+$(BUILD)/final.gds: $(call src,$(BUILD)/final.def $(LAYOUT_TECH) flow/scripts/stream.py flow/scripts/check_gds.py)
 	/usr/bin/time -f '%e s elapsed' klayout -zz -rd top=$(DESIGN) -rd def_file=$(BUILD)/final.def \
 		-rd libraries="$(CELL_GDS)" -rd tech=$(LAYOUT_TECH) -rd out_file=$@ -r flow/scripts/stream.py \
 		2>&1 | tee $(BUILD)/logs/gds.log
 	klayout -zz -rd gds=$@ -rd top=$(DESIGN) -rd log=$(BUILD)/logs/gds.log -r flow/scripts/check_gds.py \
 		2>&1 | tee $(BUILD)/logs/gds_check.log
 
-$(BUILD)/tile.png: $(BUILD)/final.gds flow/scripts/picture.py
+$(BUILD)/tile.png: $(call src,$(BUILD)/final.gds flow/scripts/picture.py)
 	klayout -zz -rd gds=$< -rd png=$@ -r flow/scripts/picture.py
 
 # each timing view in a session with its corner alone, the slow one first, since it extracts the SPEF
-$(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN).spef &: $(BUILD)/final.odb flow/scripts/views.tcl flow/scripts/clock_driver.tcl $(SETTINGS)
+$(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN).spef &: $(call src,$(BUILD)/final.odb flow/scripts/views.tcl flow/scripts/clock_driver.tcl $(SETTINGS))
 	mkdir -p $(BUILD)/views
 	VIEW_CORNER=SS $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/views_ss.log
 	cp $(BUILD)/final.v $(BUILD)/views/$(DESIGN).v
 
-$(BUILD)/views/$(DESIGN)_ff.lib: $(BUILD)/views/$(DESIGN)_ss.lib
+$(BUILD)/views/$(DESIGN)_ff.lib: $(call src,$(BUILD)/views/$(DESIGN)_ss.lib)
 	VIEW_CORNER=FF $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/views_ff.log
 
-$(BUILD)/views/$(DESIGN)_tt.lib: $(BUILD)/views/$(DESIGN)_ss.lib
+$(BUILD)/views/$(DESIGN)_tt.lib: $(call src,$(BUILD)/views/$(DESIGN)_ss.lib)
 	VIEW_CORNER=TT $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/views_tt.log
 
-$(BUILD)/eco.odb: $(BUILD)/final.odb $(BUILD)/views/$(DESIGN).spef flow/scripts/eco.tcl flow/scripts/eco_round.tcl $(BACK_END)
+$(BUILD)/eco.odb: $(call src,$(BUILD)/final.odb $(BUILD)/views/$(DESIGN).spef flow/scripts/eco.tcl flow/scripts/eco_round.tcl $(BACK_END))
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
 
 tile-signoff: $(BUILD)/final.odb $(BUILD)/final.gds
@@ -160,7 +169,7 @@ top-gds: $(TOP_BUILD)/final.gds
 top-picture: $(TOP_BUILD)/top.png
 
 # synthesis needs no tile views, since the tiles are black boxes
-$(TOP_BUILD)/synth.v: flow/tiv_top/config.mk flow/tiv_top/canonicalize.tcl designs/tiv_top.json $(TOP_RTL) constraints/tiv_top_func.sdc
+$(TOP_BUILD)/synth.v: $(call src,flow/tiv_top/config.mk flow/tiv_top/canonicalize.tcl designs/tiv_top.json $(TOP_RTL) constraints/tiv_top_func.sdc)
 	mkdir -p $(TOP_BUILD)/logs
 	rm -f $(TOP_ORFS_RESULTS)/1_*
 	/usr/bin/time -f '%e s elapsed' $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_ORFS_RESULTS)/1_2_yosys.v \
@@ -186,84 +195,82 @@ endif
 $(TOP_VIEWS)/tiv_tile.lef $(TOP_VIEWS)/tiv_tile_ss.lib $(TOP_VIEWS)/tiv_tile_ff.lib:
 	@echo "$@ is missing: run make top-views once the tile is placed"; exit 1
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_VIEWS)/tiv_tile.lef $(TOP_VIEWS)/tiv_tile_ss.lib flow/scripts/top_floorplan.tcl $(TOP_SETTINGS)
+$(TOP_BUILD)/floorplan.odb: $(call src,$(TOP_BUILD)/synth.v $(TOP_VIEWS)/tiv_tile.lef $(TOP_VIEWS)/tiv_tile_ss.lib flow/scripts/top_floorplan.tcl $(TOP_SETTINGS))
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/floorplan.log flow/scripts/top_floorplan.tcl
 
 # the tile's scan swap serves the top as it stands
-$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/floorplan.odb flow/scripts/scan_swap.tcl flow/scripts/open.tcl $(TOP_SETTINGS)
+$(TOP_BUILD)/scan.odb: $(call src,$(TOP_BUILD)/floorplan.odb flow/scripts/scan_swap.tcl flow/scripts/open.tcl $(TOP_SETTINGS))
 	DESIGN=tiv_top $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/scan.log flow/scripts/scan_swap.tcl
 
-$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/scan.odb flow/scripts/top_pdn.tcl $(TOP_SETTINGS)
+$(TOP_BUILD)/pdn.odb: $(call src,$(TOP_BUILD)/scan.odb flow/scripts/top_pdn.tcl $(TOP_SETTINGS))
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/pdn.log flow/scripts/top_pdn.tcl
 
-$(TOP_BUILD)/global.odb: $(TOP_BUILD)/pdn.odb flow/scripts/top_global_place.tcl $(TOP_SETTINGS)
+$(TOP_BUILD)/global.odb: $(call src,$(TOP_BUILD)/pdn.odb flow/scripts/top_global_place.tcl $(TOP_SETTINGS))
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/global.log flow/scripts/top_global_place.tcl
 
-$(TOP_BUILD)/stitch.odb: $(TOP_BUILD)/global.odb flow/scripts/top_scan_stitch.tcl $(TOP_SETTINGS)
+$(TOP_BUILD)/stitch.odb: $(call src,$(TOP_BUILD)/global.odb flow/scripts/top_scan_stitch.tcl $(TOP_SETTINGS))
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/stitch.log flow/scripts/top_scan_stitch.tcl
 
-$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/stitch.odb flow/scripts/top_place.tcl $(TOP_REPORTS) $(TOP_SETTINGS)
+$(TOP_BUILD)/placed.odb: $(call src,$(TOP_BUILD)/stitch.odb flow/scripts/top_place.tcl $(TOP_REPORTS) $(TOP_SETTINGS))
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/place.log flow/scripts/top_place.tcl
 
 # the registers' tree and the tiles' tree are built in two sessions
-$(TOP_BUILD)/register_tree.odb: $(TOP_BUILD)/placed.odb flow/scripts/top_register_tree.tcl $(TOP_SETTINGS)
+$(TOP_BUILD)/register_tree.odb: $(call src,$(TOP_BUILD)/placed.odb flow/scripts/top_register_tree.tcl $(TOP_SETTINGS))
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/register_tree.log flow/scripts/top_register_tree.tcl
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/register_tree.odb flow/scripts/top_cts.tcl flow/scripts/tile_clock_tree.tcl $(TOP_VIEWS)/tiv_tile_ff.lib $(TOP_REPORTS) $(TOP_SETTINGS)
+$(TOP_BUILD)/cts.odb: $(call src,$(TOP_BUILD)/register_tree.odb flow/scripts/top_cts.tcl flow/scripts/tile_clock_tree.tcl $(TOP_VIEWS)/tiv_tile_ff.lib $(TOP_REPORTS) $(TOP_SETTINGS))
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/cts.log flow/scripts/top_cts.tcl
 
 # global route only: detailed routing waits for a global route without overflow
-$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb flow/scripts/top_global_route.tcl $(TOP_REPORTS) $(TOP_SETTINGS)
+$(TOP_BUILD)/global_route.odb: $(call src,$(TOP_BUILD)/cts.odb flow/scripts/top_global_route.tcl $(TOP_REPORTS) $(TOP_SETTINGS))
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/global_route.log flow/scripts/top_global_route.tcl
 
 # detailed routing of the top takes about four core-hours, so it gets twelve threads of its own
 TOP_ROUTE_THREADS := 12
 TOP_ROUTE_CPUS := 1-12
 
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb flow/scripts/top_route.tcl $(TOP_REPORTS) $(TOP_SETTINGS)
+$(TOP_BUILD)/route.odb: $(call src,$(TOP_BUILD)/global_route.odb flow/scripts/top_route.tcl $(TOP_REPORTS) $(TOP_SETTINGS))
 	BUILD_DIR=$(TOP_BUILD) /usr/bin/time -f '%e s elapsed' taskset -c $(TOP_ROUTE_CPUS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) \
 		-log $(TOP_BUILD)/logs/route.log flow/scripts/top_route.tcl
 
 # the ECO round on the routed top: repair with extracted parasitics, then a hold buffer at each endpoint left
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/scripts/top_eco.tcl flow/scripts/eco_round.tcl $(TOP_REPORTS) $(TOP_SETTINGS)
+$(TOP_BUILD)/eco.odb: $(call src,$(TOP_BUILD)/route.odb flow/scripts/top_eco.tcl flow/scripts/eco_round.tcl $(TOP_REPORTS) $(TOP_SETTINGS))
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log flow/scripts/top_eco.tcl
 
 # The top's ECO round does not converge in its detailed route (record r10), so the
 # final views are taken from the routed database; TOP_FINAL_INPUT=eco takes the ECO's.
 TOP_FINAL_INPUT ?= route
 
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/$(TOP_FINAL_INPUT).odb \
-		flow/scripts/top_final.tcl $(TOP_REPORTS) $(TOP_SETTINGS)
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(call src,$(TOP_BUILD)/$(TOP_FINAL_INPUT).odb flow/scripts/top_final.tcl $(TOP_REPORTS) $(TOP_SETTINGS))
 	FINAL_INPUT=$(TOP_FINAL_INPUT) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/final.log flow/scripts/top_final.tcl
 
 # the tiles' own GDS replaces their abstracts in the stream
 TOP_LAYOUT_TECH := $(TOP_BUILD)/objects/klayout.lyt
 TILE_GDS ?= build/tiv_tile/final.gds
 
-$(TOP_LAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_VIEWS)/tiv_tile.lef
+$(TOP_LAYOUT_TECH): $(call src,$(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_VIEWS)/tiv_tile.lef)
 	mkdir -p $(dir $@)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(TOP_VIEWS)/tiv_tile.lef \
 		--reference-dir $(TOP_BUILD)
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_LAYOUT_TECH) $(TILE_GDS) flow/scripts/stream.py flow/scripts/check_gds.py
+$(TOP_BUILD)/final.gds: $(call src,$(TOP_BUILD)/final.def $(TOP_LAYOUT_TECH) $(TILE_GDS) flow/scripts/stream.py flow/scripts/check_gds.py)
 	/usr/bin/time -f '%e s elapsed' klayout -zz -rd top=tiv_top -rd def_file=$(TOP_BUILD)/final.def \
 		-rd libraries="$(CELL_GDS) $(TILE_GDS)" -rd tech=$(TOP_LAYOUT_TECH) -rd out_file=$@ -r flow/scripts/stream.py \
 		2>&1 | tee $(TOP_BUILD)/logs/gds.log
 	klayout -zz -rd gds=$@ -rd top=tiv_top -rd log=$(TOP_BUILD)/logs/gds.log -r flow/scripts/check_gds.py \
 		2>&1 | tee $(TOP_BUILD)/logs/gds_check.log
 
-$(TOP_BUILD)/top.png: $(TOP_BUILD)/final.gds flow/scripts/picture.py
+$(TOP_BUILD)/top.png: $(call src,$(TOP_BUILD)/final.gds flow/scripts/picture.py)
 	klayout -zz -rd gds=$< -rd png=$@ -rd size=1000x870 -r flow/scripts/picture.py
 
 # hand-off views of the top: abstract, Liberty of each corner in a session of its own, netlist, SPEF, GDS and SDC
 TOP_HANDOFF := $(TOP_BUILD)/handoff
 
-$(TOP_HANDOFF)/tiv_top_ss.lib $(TOP_HANDOFF)/tiv_top.lef &: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef \
-		flow/scripts/top_handoff.tcl flow/scripts/clock_driver.tcl $(TOP_SETTINGS)
+$(TOP_HANDOFF)/tiv_top_ss.lib $(TOP_HANDOFF)/tiv_top.lef &: $(call src,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef flow/scripts/top_handoff.tcl flow/scripts/clock_driver.tcl $(TOP_SETTINGS))
 	VIEW_CORNER=SS $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/handoff_ss.log flow/scripts/top_handoff.tcl
 
-$(TOP_HANDOFF)/tiv_top_ff.lib: $(TOP_HANDOFF)/tiv_top_ss.lib
+$(TOP_HANDOFF)/tiv_top_ff.lib: $(call src,$(TOP_HANDOFF)/tiv_top_ss.lib)
 	VIEW_CORNER=FF $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/handoff_ff.log flow/scripts/top_handoff.tcl
 
 top-handoff: $(TOP_HANDOFF)/tiv_top_ff.lib $(TOP_BUILD)/final.gds

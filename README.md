@@ -53,6 +53,8 @@ Open (listed in `signoff/pending` with their figures):
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's self-check, the testbench and mutants at both levels through `signoff run --only lock,design,bench,coverage,mutants`, the tile flow through global placement with its floorplan check and `signoff run --early`, and the top's synthesis with `signoff run --early` on the views of the placed tile. It ends with a line `N passed, N failed`, and took 9.8 minutes on this machine at commit b7f4e99 (5 passed).
 
+A stage is redone when the content of a source that it reads changes, not its date: each source has a checksum under `build/stamps`, rewritten only when the sum changes, so that a fresh checkout over a kept `build/` starts no stage again. Outputs under `build/`, the kit and the flow are taken by date. `make -n` lists every stage, since it cannot tell an unchanged checksum.
+
 | Command | Result |
 |---|---|
 | `make synth floorplan scan pdn global stitch place` | tile stages, each saving `build/tiv_tile/STAGE.odb` |
