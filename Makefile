@@ -234,7 +234,10 @@ $(TOP_BUILD)/route.odb: $(call src,$(TOP_BUILD)/global_route.odb flow/scripts/to
 		-log $(TOP_BUILD)/logs/route.log flow/scripts/top_route.tcl
 
 # the ECO round on the routed top: repair with extracted parasitics, then a hold buffer at each endpoint left
-$(TOP_BUILD)/eco.odb: $(call src,$(TOP_BUILD)/route.odb flow/scripts/top_eco.tcl flow/scripts/eco_round.tcl $(TOP_REPORTS) $(TOP_SETTINGS))
+$(TOP_BUILD)/route.spef: $(call src,$(TOP_BUILD)/route.odb flow/scripts/top_extract.tcl $(TOP_SETTINGS))
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/extract.log flow/scripts/top_extract.tcl
+
+$(TOP_BUILD)/eco.odb: $(call src,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/scripts/top_eco.tcl flow/scripts/eco_round.tcl $(TOP_REPORTS) $(TOP_SETTINGS))
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log flow/scripts/top_eco.tcl
 
 # The top's ECO round does not converge in its detailed route (record r10), so the

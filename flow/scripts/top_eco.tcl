@@ -5,11 +5,16 @@ source flow/scripts/top_open.tcl
 source flow/scripts/top_reports.tcl
 set block [ord::get_db_block]
 
-# extracted parasitics of the routed top
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# extracted parasitics of the routed top, written in a session of its own
 set spef $build_dir/route.spef
-write_spef $spef
+if {![file exists $spef]} {
+  utl::error FLW 116 "$spef is missing: the extraction session writes it"
+}
+
+# the incremental global route keeps the layers and adjustments of the global route stage
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_global_routing_layer_adjustment $corridor_layers $corridor_adjustment
 
 # new cells over a tile go to the channel beside it before legalizing
 set eco_placement_options [list -max_displacement $legalize_displacement]
