@@ -176,3 +176,33 @@ Each row is a run that decided something. Setup and hold are the worst slack at 
      - 0
      - not completed
      - 6,317.1 um2
+   * - r11
+     - 6677cc9
+     - tile, ``make signoff`` from a clean checkout
+     - routed, whole sign-off run
+     - +14.4 ps
+     - 0
+     - +8.3 ps (FF)
+     - 0
+     - 0
+     - 4,143.4 um2
+   * - r11
+     - 6677cc9
+     - top, ``make signoff`` from a clean checkout
+     - global route, repaired
+     - -76.1 ps
+     - -2,387.7 ps
+     - -31.6 ps (FF)
+     - 0
+     -
+     -
+   * - r11
+     - 6677cc9
+     - top, ``make signoff`` from a clean checkout
+     - routed, whole sign-off run
+     - -43.8 ps
+     - -149.1 ps
+     - -43.1 ps (FF)
+     - 0
+     - 0 judged
+     - 6,380.6 um2

@@ -8,22 +8,22 @@ The routed two-seed tile, 61.56 x 123.12 um, with M3 (blue), M4 (green), M5 (red
 
 ![Routed top, M3 to M6](doc/images/tiv_top.png)
 
-The routed top of record r10, 476.71 x 409.86 um, with the sixteen tiles' own GDS in three bands, the keep-out (black, west of the die's centre) and the control strip along the south edge, in the same colours; made by `make top-picture` from `build/tiv_top/final.gds`.
+The routed top of record r11 (`make signoff` from a clean checkout of commit 6677cc9), 476.71 x 409.86 um, with the sixteen tiles' own GDS in three bands, the keep-out (black, west of the die's centre) and the control strip along the south edge, in the same colours; made by `make top-picture` from `build/tiv_top/final.gds`.
 
 ## Targets
 
-Figures come from the runs named in the last column, recorded in `runs/`. The tile figures are from its recorded sign-off run (record r04, repeated exactly in r09 and r10) and its corridor-loading check (r08). The top's figures are from its sign-off run on the routed top and from flat timing (record r10).
+Figures come from the runs named in the last column, recorded in `runs/`. The tile figures are from its recorded sign-off run (record r04, repeated exactly in r09 and r10) and its corridor-loading check (r08). The top's figures are from its sign-off run and flat timing in `make signoff` from a clean checkout of commit 6677cc9 (record r11), where the tile was rebuilt to the same GDS and signed off again.
 
 | Target | Requirement | Tile | Top | Run |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.998 ns, setup slack >= 0 | +14.4 ps, sign-off | -50.4 ps in sign-off with the tile's Liberty views, -115.4 ps in flat timing | r04, r10 |
-| hold at SS and FF | >= 0 | +17.4 ps, +8.3 ps | -18.1 ps at SS, -32.8 ps at FF in sign-off, without the ECO | r04, r10 |
-| accumulate loop, every instance after routing | > 0 at SS | +76.0 ps in the tile alone, +73.5 ps with the corridors loaded | +78.5 ps in each of the 16 instances, flat | r04, r08, r10 |
+| core clock at SS, 0.63 V, 100 C | 0.998 ns, setup slack >= 0 | +14.4 ps, sign-off | -43.8 ps in sign-off with the tile's Liberty views, -92.7 ps in flat timing | r04, r11 |
+| hold at SS and FF | >= 0 | +17.4 ps, +8.3 ps | -27.1 ps at SS, -43.1 ps at FF in sign-off, without the ECO | r04, r11 |
+| accumulate loop, every instance after routing | > 0 at SS | +76.0 ps in the tile alone, +73.5 ps with the corridors loaded | +78.5 to +78.6 ps in each of the 16 instances, flat | r04, r08, r11 |
 | uncertainty, derates | 30 ps setup, 8 ps hold, 5% | in the SDC, sign-off's sdc check passes | in the SDC, sign-off's sdc check passes | r04, r10 |
 | port budgets | 450 ps in, 550 ps out, APB 4 ns | tile budgets 750, 600 and 500 ps | in the SDC, sign-off's sdc check passes | r10 |
-| scan | 8 chains a tile, 4 at the top | 8 chains of 411 and 412 flops, shift simulated | 4 chains of 1,603, 1,603, 1,603 and 134 flops, shift simulated on the routed top | r03, r10 |
-| SLVT share | <= 25% of cells | 12.72%, routed | 12.82%, routed | r09, r10 |
-| static IR drop | <= 3% per rail (0.5% tile, 2.5% top) | 0.28% on VDD and VSS | 0.27% on VDD, 0.30% on VSS, with the 152 bumps as sources | r04, r10 |
+| scan | 8 chains a tile, 4 at the top | 8 chains of 411 and 412 flops, shift simulated | 4 chains of 1,603, 1,603, 1,603 and 134 flops, shift simulated on the routed top | r03, r11 |
+| SLVT share | <= 25% of cells | 12.72%, routed | 12.04%, routed | r11 |
+| static IR drop | <= 3% per rail (0.5% tile, 2.5% top) | 0.28% on VDD and VSS | 0.39% on VDD, 0.31% on VSS, with the 152 bumps as sources | r04, r11 |
 | tile outline, utilization | 2:1, 58% | 61.56 x 123.12 um, 58.2% | | r04 |
 | tile routing layers | M1 to M6 | M2 to M6 signals, M6 supply pins | | r04 |
 | top aspect ratio, channels | <= 1.2, <= 10 um | | 476.71 x 409.86 um, 1.163, channels at most 9.72 um with the tiles on the routing tracks | r09 |
@@ -33,21 +33,21 @@ Figures come from the runs named in the last column, recorded in `runs/`. The ti
 
 ## Status
 
-RTL freeze is declared at commit 3b02361: after it, an RTL change needs a reason from a report, a review or a failing test. The tile figures come from its sign-off run on that RTL (r10, equal to r04 and r09 in all 16 recorded figures); the top's come from the routed top of commit c4507cb and its sign-off runs at commits f3861be and bdf4707 (record r10), unless a row names another run.
+RTL freeze is declared at commit 3b02361: after it, an RTL change needs a reason from a report, a review or a failing test. The figures come from `make signoff` on a clean checkout of commit 6677cc9 (record r11), which rebuilt both levels from the RTL, ran `signoff run` at each and the own checks in 3 hours 35 minutes; the tile's rebuilt GDS is byte for byte that of r10. Figures from other runs name them.
 
 Closed:
-- The tile is signed off: `signoff run signoff/tiv_tile.toml` ended with SIGNOFF PASS on the RTL of the freeze (setup +14.4 ps, hold +8.3 ps at FF, IR 0.28%, DRC and LVS pass, coverage 100%), and its record check found all 16 figures of `runs/signoff.csv` again.
-- The top is routed to GDS: 0 detailed-route violations after 14 passes, the GDS holds the tiles' own GDS, the hand-off views (`make top-handoff`: abstract, Liberty at SS and FF each from a session of its own, netlist, SPEF, GDS, SDC) are built from it, and LVS, grid, IR drop with the bumps as sources (R15), crossings, structure, equivalence, gate-level simulation, bench, coverage, macros and power pass in the top's sign-off run.
+- The tile is signed off: `signoff run signoff/tiv_tile.toml` ended with SIGNOFF PASS in `make signoff` (27 passed; setup +14.4 ps, hold +8.3 ps at FF, IR 0.28%, drc and LVS pass, coverage 100%), and its record check found all 16 figures of `runs/signoff.csv` again.
+- `make signoff` rebuilds every level from a clean checkout and runs the command at both levels and every own check (12 of its 14 steps pass; the two that fail are the top's sign-off and flat timing, on the misses below). Its steps and times are in r11.
+- The top is routed to GDS: 0 detailed-route violations after 8 passes, the GDS holds the tiles' own GDS, the hand-off views (`make top-handoff`: abstract, Liberty at SS and FF each from a session of its own, netlist, SPEF, GDS, SDC) are built from it, and 26 checks pass in the top's sign-off, LVS, grid, IR drop with the bumps as sources (R15), crossings, structure, equivalence, gate-level simulation, bench, coverage, mutants, macros, routing, power and sdc among them. drc ran to its end for the first time: no marker in a rule that it judges on the 394 windows it drew, and it failed only on its pending row, which is now removed.
 - The RTL changes that the top's runs called for (r09, r10): a registered copy of the core reset for each tile and each block of the top, placed at the middle of its loads, and the transport's flags reset by the copy of their sector's tile.
 - Flat timing across the hierarchy (`make flat-timing`, both netlists and the SPEF of each tile instance) runs at SS and FF in both modes; the accumulate loop meets setup in all sixteen instances (+78.5 ps at SS). It was seen to fail on an empty SPEF.
-- The own checks of scan shift (8 tile chains and 4 top chains on the routed databases), reset states, SLVT share (12.72% tile, 12.82% top), both floorplans and the tile's corridor loading pass.
+- The own checks of scan shift (8 tile chains and 4 top chains on the routed databases), reset states, SLVT share (12.72% tile, 12.04% top), both floorplans and the tile's corridor loading pass.
 
 Open (listed in `signoff/pending` with their figures):
-- Setup at SS in operation: -50.4 ps in the top's sign-off run (43 endpoints: a valid bit of sector 15 to the word counters at -50.4 ps, the configuration into sector 15 at -28.4 ps, a valid bit into sector 9 at -17.4 ps, and the ranking's own paths at -14.8 ps), and -115.4 ps in flat timing, where the link paths of sectors 4 and 9 (R13) read -74.2 and -93.7 ps. Both trees start at the clock pin and share nothing after it, so the 5% derates act on about 600 ps of latency on each side.
-- Hold: -32.8 ps at FF on link words into the tiles of the north band (447 endpoints) and -18.1 ps at SS on tile scan inputs. The ECO stage that repairs them (533 hold buffers) did not converge in its incremental detailed route at the top (1,278,430 markers at 70% of its first pass), so the final views are taken from the routed database (the default of `TOP_FINAL_INPUT`).
-- Clocks: the tiles' reset copies are port registers 59 to 70 ps after the mean arrival (limit 50 ps), and 240 clock pins in the candidate store see up to 91 ps of slew at TT (limit 60 ps). Electrical: 2 pins at 0.359 ns of slew against 0.32 ns.
-- The top's drc did not finish: 107 of its 394 windows held 178,519 markers, mostly the via rules V2.M3 to V7.M8 AUX.2, whose cause is not yet found (r10).
-- `make signoff` has not yet completed a run from a clean checkout (a whole run takes longer than one working session, with the top's drc about two hours of it).
+- Setup at SS in operation: -43.8 ps in the top's sign-off (10 endpoints: the scan output of sector 10 against its 300 ps budget in operation, and the configuration into sector 15 at -24.1 ps), and -92.7 ps in flat timing, where the link paths of sectors 4 and 9 (R13) read -61.1 and -78.3 ps. Both trees start at the clock pin and share nothing after it, so the 5% derates act on about 600 ps of latency on each side.
+- Hold: -43.1 ps at FF on link words into sector 10 (336 endpoints) and -27.1 ps at SS on tile scan inputs, on the routed database; flat timing reads -29.2 ps at FF, with the links of sectors 10 and 11 (R8). The final views of `make signoff` are still taken from the routed database (the default of `TOP_FINAL_INPUT`). The ECO round's failure in r10 is explained: extraction in the ECO's own session dropped the router's patches, and its router then read 1.7 million markers; the round now reads parasitics from an extraction session of its own, and its first pass on the routed top of r11 held 4,739 markers at 80% (r11).
+- Clocks: 3 port registers up to 58.3 ps after the mean arrival (limit 50 ps), and 224 clock pins up to 175 ps of slew at TT (limit 60 ps), where a repair buffer carries a net of the registers' tree 100 to 150 um from its tree buffer. Electrical: 19 pins over 0.32 ns of slew at SS (worst 0.360 ns).
+- `runs/signoff.csv` still holds the top's figures of r10, since no run since has been made with `--record`.
 
 ## Running
 
@@ -61,7 +61,7 @@ A stage is redone when the content of a source that it reads changes, not its da
 | `make cts route final views eco` | tile clock tree, routing, GDS, views and ECO |
 | `make top-views top-synth top-floorplan ... top-place top-cts top-global-route` | top stages in `build/tiv_top/`, each saving its database |
 | `make top-route top-eco top-final top-gds top-handoff top-picture` | the top's detailed route, ECO, final views, GDS and hand-off views; the final views are taken from the routed database, or from the ECO's with `TOP_FINAL_INPUT=eco` |
-| `make signoff` | every level rebuilt, sign-off at both levels and the own checks, with a summary in `build/signoff/make/summary.txt` |
+| `make signoff` | every level rebuilt, sign-off at both levels and the own checks, with a summary in `build/signoff/make/summary.txt`; 3 hours 35 minutes on this machine (r11) |
 | `make corridor-loading`, `make flat-timing` | the tile's setup with loaded corridors; flat timing of the top at SS and FF in both modes |
 | `make check-floorplan`, `make top-check-floorplan` | the floorplan and scan targets of each level |
 | `make scan-sim`, `make top-scan-sim`, `make reset-xsim`, `make check-slvt`, `make top-check-slvt` | the own checks of scan shift, reset states and SLVT share |
