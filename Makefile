@@ -233,15 +233,18 @@ $(TOP_BUILD)/route.odb: $(call src,$(TOP_BUILD)/global_route.odb flow/scripts/to
 	BUILD_DIR=$(TOP_BUILD) /usr/bin/time -f '%e s elapsed' taskset -c $(TOP_ROUTE_CPUS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) \
 		-log $(TOP_BUILD)/logs/route.log flow/scripts/top_route.tcl
 
-# the ECO round on the routed top: repair with extracted parasitics, then a hold buffer at each endpoint left
+# the ECO round on the routed top: repair with extracted parasitics, then a hold buffer at each endpoint left.
+# Its detailed route took 44 minutes for the first pass on 4 threads (record r11), so it runs on the route's 12.
 $(TOP_BUILD)/route.spef: $(call src,$(TOP_BUILD)/route.odb flow/scripts/top_extract.tcl $(TOP_SETTINGS))
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/extract.log flow/scripts/top_extract.tcl
 
 $(TOP_BUILD)/eco.odb: $(call src,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/scripts/top_eco.tcl flow/scripts/eco_round.tcl $(TOP_REPORTS) $(TOP_SETTINGS))
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log flow/scripts/top_eco.tcl
+	BUILD_DIR=$(TOP_BUILD) /usr/bin/time -f '%e s elapsed' taskset -c $(TOP_ROUTE_CPUS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) \
+		-log $(TOP_BUILD)/logs/eco.log flow/scripts/top_eco.tcl
 
-# The top's ECO round does not converge in its detailed route (record r10), so the
-# final views are taken from the routed database; TOP_FINAL_INPUT=eco takes the ECO's.
+# The top's ECO round did not converge in r10 and has not yet finished a run since its
+# fix (record r11), so the final views are taken from the routed database;
+# TOP_FINAL_INPUT=eco takes the ECO's.
 TOP_FINAL_INPUT ?= route
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(call src,$(TOP_BUILD)/$(TOP_FINAL_INPUT).odb flow/scripts/top_final.tcl $(TOP_REPORTS) $(TOP_SETTINGS))
