@@ -206,3 +206,13 @@ Each row is a run that decided something. Setup and hold are the worst slack at 
      - 0
      - 0 judged
      - 6,380.6 um2
+   * - r11
+     - 4f858e5
+     - top, the same layout, sign-off with ``--record``
+     - routed, whole sign-off run, SIGNOFF OPEN
+     - -43.8 ps
+     - -149.1 ps
+     - -43.1 ps (FF)
+     - 0
+     - 0 judged
+     - 6,380.6 um2

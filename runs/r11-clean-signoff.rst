@@ -93,9 +93,13 @@ The top's sign-off ran on the routed database (the final views are taken from it
 
 drc ran to its end for the first time, in 35 minutes at 12 jobs (one window takes about a minute alone and 0.46 GB), and found no marker in a rule that it judges. The via rules that r10 counted (V2.M3 to V7.M8 AUX.2, LIG.S.4-5, M4.S.5 and others) are among the rules that stock blocks break too, which the command lists and does not judge. The markers of judged rules in r10's 107 windows (GCUT.AUX.1, M4.W.5, M2.A.1 and a few more) all lay in the 0.6 um margin that each window is cut with, outside the window itself, which the command does not count. The only failure is the pending row for drc, which is now removed; drc passes.
 
-The clock slew at TT: the worst pin, ``u_status_counters.found_vetoed[9]``, hangs on one net with nine leaf buffers of the registers' tree. The net is driven by ``wire27838``, a buffer that repair put into the tree 60 um south of the tree buffer ``clkbuf_5_4__f_clk_regs``, and the leaf buffers on it lie 100 to 150 um south of that tree buffer. Why the tree's fifth level reaches so far, and how one register came onto it, is not yet found.
+The clock slew at TT: the worst pin, ``u_status_counters.found_vetoed[9]``, hangs on one net with nine leaf buffers of the registers' tree. The net is driven by ``wire27838``, a buffer 60 um south of the tree buffer ``clkbuf_5_4__f_clk_regs``, and the leaf buffers on it lie 100 to 150 um south of that tree buffer. The buffer, and the register on that net, are already in the registers' tree session's database (``register_tree.odb``), so the tree builder's own repair of its clock nets (``-repair_clock_nets``) put them there. Why the tree's fifth level reaches so far is not yet found.
 
-The top's figures of this run: setup -43.8 ps at SS, hold -43.1 ps at FF, cell area 6,380.6 um2, wire length 1,098,400 um, 61.5 mW, 26,732 timed endpoints. They were not written to ``runs/signoff.csv``, which still holds those of r10 (this run was no ``--record`` run).
+The top's figures of this run: setup -43.8 ps at SS, hold -43.1 ps at FF, cell area 6,380.6 um2, wire length 1,098,400 um, 61.5 mW, 26,732 timed endpoints. With the drc row removed from ``signoff/pending``, the top's sign-off ran again with ``--record`` on the same layout and views, from commit 4f858e5 (``signoff run signoff/tiv_top.toml -j 11 --record``, 40 minutes beside the ECO below), and wrote these figures to ``runs/signoff.csv``::
+
+    PASS  drc          3 of 3 items passed, 1859 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tiv_top (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 Own checks
 ----------
@@ -112,6 +116,12 @@ Flat timing on the rebuilt netlists and SPEF (``build/own_checks/flat/summary.tx
               link hold: sectors 10 and 11 -29.9 and -11.2 ps
 
 The other own checks passed at both levels (table above).
+
+Placed cells by kind (R14), from the flow's cell reports::
+
+    place:                  logic 17767 (flops 4947, clock gates 58), port buffers 2032, clock buffers 0,   repeaters 10296 (6908 in channels), SLVT 9.6%
+    cts:                    logic 17767 (flops 4947, clock gates 58), port buffers 2032, clock buffers 853, repeaters 16629 (9091 in channels), SLVT 11.6%
+    global route, repaired: logic 17767 (flops 4947, clock gates 58), port buffers 2032, clock buffers 853, repeaters 17413 (9434 in channels), SLVT 12.0%
 ECO: cause of the top's non-converging route
 ---------------------------------------------
 
@@ -136,3 +146,10 @@ The top's ECO stage of r10 reached 1,278,430 markers at 70% of its router's firs
 The guides of the 37,840 nets that kept their wires were the same as those of the routed database (compared net by net); only the 3,322 nets without wires had new ones. The cause is the extraction in the ECO's own session: it leaves the wires in memory without the router's patches (the stage already wrote its database before extracting for that reason), and the router then read every dropped patch as a marker. The tile's ECO reads the SPEF of its views, written in another session, and never met it.
 
 The top's ECO now reads ``route.spef``, which ``make top-eco`` writes first in a session of its own that writes no database (``flow/scripts/top_extract.tcl``), and sets the global route stage's layers and adjustments before its incremental global route.
+
+The mended round on the routed top of this run (``make top-eco`` with the scripts of commit 5b33299, on 4 threads, beside the sign-off runs) read the ``eco_start`` figures above, resized 31 cells and inserted 205 hold buffers for 839 endpoints; 1,565 cells were new, resized or moved and 2,805 nets were to be routed again. The router's first attempt stopped on a pin without an access point (DRT-1231, on ``u_candidate_store.g_sector[6].g_rank[1].entry_payload[13]$_DFF_P_/SE``), and the round destroyed that net's wires and routed again (FLW-0077)::
+
+    first pass:  Completing 10% with 1056 violations ... 80% with 4739 ... Number of violations = 5541   (44 minutes)
+    second pass: Completing 10% with 4716 violations, 20% with 4672, 30% with 4272
+
+It was stopped there, since it could not end before this record was written; the ECO round has therefore not yet finished a run at the top, and its figures after repair are not known. It now runs on the route's 12 threads.

@@ -15,16 +15,16 @@ tiv_tile,timed_endpoints,13326
 tiv_tile,wire_length_um,145845
 tiv_top,bench_crossing_interval_cycles,25
 tiv_top,bench_latency_cycles,45
-tiv_top,cell_area_um2,6317.13
+tiv_top,cell_area_um2,6380.56
 tiv_top,core_area_um2,194429
 tiv_top,die_area_um2,195385
 tiv_top,excepted_endpoints,536
 tiv_top,exceptions,12
-tiv_top,hold_slack_ns,-0.032792
+tiv_top,hold_slack_ns,-0.043144
 tiv_top,max_delays_ns,10.998
 tiv_top,period_ns,0.998
-tiv_top,power_mw,61.3668
-tiv_top,setup_slack_ns,-0.050368
+tiv_top,power_mw,61.5341
+tiv_top,setup_slack_ns,-0.043835
 tiv_top,synth_cells,19261
 tiv_top,timed_endpoints,26732
-tiv_top,wire_length_um,1.09807e+06
+tiv_top,wire_length_um,1.09838e+06

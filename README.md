@@ -38,16 +38,15 @@ RTL freeze is declared at commit 3b02361: after it, an RTL change needs a reason
 Closed:
 - The tile is signed off: `signoff run signoff/tiv_tile.toml` ended with SIGNOFF PASS in `make signoff` (27 passed; setup +14.4 ps, hold +8.3 ps at FF, IR 0.28%, drc and LVS pass, coverage 100%), and its record check found all 16 figures of `runs/signoff.csv` again.
 - `make signoff` rebuilds every level from a clean checkout and runs the command at both levels and every own check (12 of its 14 steps pass; the two that fail are the top's sign-off and flat timing, on the misses below). Its steps and times are in r11.
-- The top is routed to GDS: 0 detailed-route violations after 8 passes, the GDS holds the tiles' own GDS, the hand-off views (`make top-handoff`: abstract, Liberty at SS and FF each from a session of its own, netlist, SPEF, GDS, SDC) are built from it, and 26 checks pass in the top's sign-off, LVS, grid, IR drop with the bumps as sources (R15), crossings, structure, equivalence, gate-level simulation, bench, coverage, mutants, macros, routing, power and sdc among them. drc ran to its end for the first time: no marker in a rule that it judges on the 394 windows it drew, and it failed only on its pending row, which is now removed.
+- The top is routed to GDS: 0 detailed-route violations after 8 passes, the GDS holds the tiles' own GDS, the hand-off views (`make top-handoff`: abstract, Liberty at SS and FF each from a session of its own, netlist, SPEF, GDS, SDC) are built from it, and 26 checks pass in the top's sign-off, LVS, grid, IR drop with the bumps as sources (R15), crossings, structure, equivalence, gate-level simulation, bench, coverage, mutants, macros, routing, power and sdc among them. drc ran to its end for the first time: no marker in a rule that it judges on the 394 windows it drew, and it failed only on its pending row. With that row removed, the run with `--record` on the same layout (commit 4f858e5) ended with SIGNOFF OPEN tiv_top: 26 passed, drc among them; open: slack, clocks, electrical, each in `signoff/pending`. Its figures are in `runs/signoff.csv`.
 - The RTL changes that the top's runs called for (r09, r10): a registered copy of the core reset for each tile and each block of the top, placed at the middle of its loads, and the transport's flags reset by the copy of their sector's tile.
 - Flat timing across the hierarchy (`make flat-timing`, both netlists and the SPEF of each tile instance) runs at SS and FF in both modes; the accumulate loop meets setup in all sixteen instances (+78.5 ps at SS). It was seen to fail on an empty SPEF.
 - The own checks of scan shift (8 tile chains and 4 top chains on the routed databases), reset states, SLVT share (12.72% tile, 12.04% top), both floorplans and the tile's corridor loading pass.
 
 Open (listed in `signoff/pending` with their figures):
 - Setup at SS in operation: -43.8 ps in the top's sign-off (10 endpoints: the scan output of sector 10 against its 300 ps budget in operation, and the configuration into sector 15 at -24.1 ps), and -92.7 ps in flat timing, where the link paths of sectors 4 and 9 (R13) read -61.1 and -78.3 ps. Both trees start at the clock pin and share nothing after it, so the 5% derates act on about 600 ps of latency on each side.
-- Hold: -43.1 ps at FF on link words into sector 10 (336 endpoints) and -27.1 ps at SS on tile scan inputs, on the routed database; flat timing reads -29.2 ps at FF, with the links of sectors 10 and 11 (R8). The final views of `make signoff` are still taken from the routed database (the default of `TOP_FINAL_INPUT`). The ECO round's failure in r10 is explained: extraction in the ECO's own session dropped the router's patches, and its router then read 1.7 million markers; the round now reads parasitics from an extraction session of its own, and its first pass on the routed top of r11 held 4,739 markers at 80% (r11).
-- Clocks: 3 port registers up to 58.3 ps after the mean arrival (limit 50 ps), and 224 clock pins up to 175 ps of slew at TT (limit 60 ps), where a repair buffer carries a net of the registers' tree 100 to 150 um from its tree buffer. Electrical: 19 pins over 0.32 ns of slew at SS (worst 0.360 ns).
-- `runs/signoff.csv` still holds the top's figures of r10, since no run since has been made with `--record`.
+- Hold: -43.1 ps at FF on link words into sector 10 (336 endpoints) and -27.1 ps at SS on tile scan inputs, on the routed database; flat timing reads -29.2 ps at FF, with the links of sectors 10 and 11 (R8). The final views of `make signoff` are still taken from the routed database (the default of `TOP_FINAL_INPUT`). The ECO round's failure in r10 is explained: extraction in the ECO's own session dropped the router's patches, and its router then read 1.7 million markers; the round now reads parasitics from an extraction session of its own. On the routed top of r11 its first pass ended with 5,541 markers (against 1.7 million) and the second stood at 4,272 at 30% when it was stopped, so it has not yet finished a run (r11).
+- Clocks: 3 port registers up to 58.3 ps after the mean arrival (limit 50 ps), and 224 clock pins up to 175 ps of slew at TT (limit 60 ps), where a buffer of the tree builder's own clock-net repair carries a net of the registers' tree 100 to 150 um from its tree buffer. Electrical: 19 pins over 0.32 ns of slew at SS (worst 0.360 ns).
 
 ## Running
 
