@@ -216,3 +216,23 @@ Each row is a run that decided something. Setup and hold are the worst slack at 
      - 0
      - 0 judged
      - 6,380.6 um2
+   * - r12
+     - 3f0a177
+     - top, ECO stage on the routed top of r11
+     - ECO routed, 1,110 violations left
+     - -3.8 ps
+     - -9.4 ps
+     - +1.4 ps (FF)
+     -
+     - 1,110
+     -
+   * - r12
+     - 3f0a177 and the register-tree change
+     - top, from the placed top of r11, registers moved to leaf buffers
+     - routed
+     - -112.3 ps (global route, repaired)
+     - -2,136.6 ps
+     - -17.4 ps (FF, global route)
+     - 0
+     - 1
+     -

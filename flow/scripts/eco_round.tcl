@@ -15,6 +15,10 @@ foreach inst [$block getInsts] {
 }
 
 # repair, then a buffer in front of each hold endpoint that repair leaves
+# A level whose routed wires break the slew limits repairs them first.
+if {[info exists eco_max_wire_length]} {
+  repair_design -max_wire_length $eco_max_wire_length
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 set endpoints {}

@@ -104,6 +104,10 @@ set repair_tns_percent 100
 # routed ECO
 set hold_buffer BUFx2_ASAP7_75t_L
 set eco_route_rounds 3
+# With extracted parasitics the routed top broke the slew limit at 19 pins (up
+# to 0.360 ns at SS, record r11), which the repair at global route had not
+# seen, so the ECO round repairs slew too, with the placement's wire length.
+set eco_max_wire_length $repeater_distance
 set eco_stop_on_violations 0
 
 # global route

@@ -45,8 +45,8 @@ Closed:
 
 Open (listed in `signoff/pending` with their figures):
 - Setup at SS in operation: -43.8 ps in the top's sign-off (10 endpoints: the scan output of sector 10 against its 300 ps budget in operation, and the configuration into sector 15 at -24.1 ps), and -92.7 ps in flat timing, where the link paths of sectors 4 and 9 (R13) read -61.1 and -78.3 ps. Both trees start at the clock pin and share nothing after it, so the 5% derates act on about 600 ps of latency on each side.
-- Hold: -43.1 ps at FF on link words into sector 10 (336 endpoints) and -27.1 ps at SS on tile scan inputs, on the routed database; flat timing reads -29.2 ps at FF, with the links of sectors 10 and 11 (R8). The final views of `make signoff` are still taken from the routed database (the default of `TOP_FINAL_INPUT`). The ECO round's failure in r10 is explained: extraction in the ECO's own session dropped the router's patches, and its router then read 1.7 million markers; the round now reads parasitics from an extraction session of its own. On the routed top of r11 its first pass ended with 5,541 markers (against 1.7 million) and the second stood at 4,272 at 30% when it was stopped, so it has not yet finished a run (r11).
-- Clocks: 3 port registers up to 58.3 ps after the mean arrival (limit 50 ps), and 224 clock pins up to 175 ps of slew at TT (limit 60 ps), where a buffer of the tree builder's own clock-net repair carries a net of the registers' tree 100 to 150 um from its tree buffer. Electrical: 19 pins over 0.32 ns of slew at SS (worst 0.360 ns).
+- Hold: -43.1 ps at FF on link words into sector 10 (336 endpoints) and -27.1 ps at SS on tile scan inputs, on the routed database; flat timing reads -29.2 ps at FF, with the links of sectors 10 and 11 (R8). The final views of `make signoff` are still taken from the routed database (the default of `TOP_FINAL_INPUT`). The ECO round's failure in r10 is explained: extraction in the ECO's own session dropped the router's patches, and its router then read 1.7 million markers; the round now reads parasitics from an extraction session of its own. On the routed top of r11 it has now run to its end (r12): setup -3.8 ps, hold +1.4 ps at FF with its own extraction, but its router stopped at 1,110 violations, 808 of them near the south-west corner of sector 10, where the hold buffers of that tile's link words were legalized into the west margin that the north band's links run through. The cause is the tiles' clock tree, equalized at SS only: sector 10 is the latest tile at FF. The ECO's layout is not used, and it was not signed off.
+- Clocks: 3 port registers up to 58.3 ps after the mean arrival (limit 50 ps), and 224 clock pins up to 175 ps of slew at TT (limit 60 ps), where a net of the registers' tree ran 187 um on M2 and M3: the global router keeps a clock net that reaches a register to the signal layers, and the tree builder had left a register on five nets of its fifth level. The register-tree stage now moves those registers to leaf buffers; routed again from r11's placement, the worst clock slew at TT fell from 175.4 to 80.1 ps in an own probe, with 208 pins still over 60 ps behind the candidate store's clock gates, and that layout was not signed off (r12). Electrical: 19 pins over 0.32 ns of slew at SS (worst 0.360 ns); the top's ECO round now repairs slew first, which left 2 of them in a probe before routing (r12).
 
 ## Running
 
