@@ -20,3 +20,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline of the tile at 58% utilization, 61.56 x 123.12 um
+[[goal]]
+figure = "die_area_um2"
+max = 7580

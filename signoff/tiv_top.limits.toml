@@ -59,3 +59,8 @@ max = 25
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 60
+
+# outline of the top around the tiles and the keep-out, 476.71 x 409.86 um
+[[goal]]
+figure = "die_area_um2"
+max = 195400
