@@ -37,13 +37,15 @@
       "rtl/tiv_reset_sync.sv",
       "rtl/tiv_apb_regs.sv",
       "rtl/tiv_config_shadow.sv",
+      "rtl/tiv_config_stage.sv",
       "rtl/tiv_sequencer.sv",
       "rtl/tiv_saturating_counter.sv",
       "rtl/tiv_popcount.sv",
       "rtl/tiv_status_counters.sv",
       "rtl/tiv_snapshot.sv",
       "rtl/tiv_tag_queue.sv",
-      "rtl/tiv_transport.sv",
+      "rtl/tiv_link_stage.sv",
+    "rtl/tiv_transport.sv",
       "rtl/tiv_candidate_store.sv",
       "rtl/tiv_rank_list.sv",
       "rtl/tiv_ranking.sv",

@@ -141,3 +141,48 @@ Changes after the review
      - none found
      - Kept. It removes the write pointer and the packing multiplexers.
      - ``test=boundary`` (ties in pT and z0), ``test=review`` (R2)
+
+Review of the link register stage
+---------------------------------
+
+Flat timing of the routed top read the sector 4 and 9 links at -61.1 and -78.3 ps at SS (record r11), so every link word and valid bit is now registered once in the top, with a window copy for each sector and a configuration copy for each band. The changed plan was reviewed by an engineer who had only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The link registers hang on the top's register tree and the tiles' input registers on the tiles' tree, which share only the clock port and are balanced at SS. At FF a register in the channel beside its tile (sector 11) has about 8 ps of hold margin before any skew between the trees, against derates on the whole unshared latency.
+     - moderate
+     - The plan no longer claims the same clock at both ends. Hold is repaired at both corners before routing, and a common trunk for both trees is the open clock-structure item.
+     - Flat timing, link hold table of each sector at SS and FF (record r13)
+   * - L2
+     - The word counters could take the valid bits after the link registers, a cycle late, and then count words of the last reset cycle or of slot 7 wrongly.
+     - moderate
+     - The counters keep the valid bits and the window at the ports, as before, which the plan now states. Their port registers were already timed against the 450 ps budget.
+     - ``test=sequence``, ``test=reset_core`` (exact counter reads)
+   * - L3
+     - A link register of sector 4 or 9 stands in the channel east of the keep-out, 213 um from its tile pins, more than half its run.
+     - minor
+     - Wording corrected. The tile's 750 ps link budget covers it.
+     - Flat timing, link setup table (record r13)
+   * - L4
+     - A band copy of the configuration that loads only after a shadow load would keep old values, or unknowns after power-up, through a core reset.
+     - minor
+     - The copy's clock gate is forced open during the core reset, so it follows the shadow's reset values. The plan states it.
+     - ``test=reset_core``, reset-state simulation
+   * - L5
+     - The 1,536 link word registers clock every cycle, though words arrive only in 8 of 25 slot cycles.
+     - minor
+     - Open. Gating them with the window would put a clock-gate enable from the sequencer on every sector across the die.
+     - none
+   * - L6
+     - The tiles' clock spine in the channel between the lower bands crosses the keep-out with 91 um between repeater sites, more than the 80 um of the plan.
+     - minor
+     - Open, with the clock-structure item. The longer wire is stated in the plan.
+     - none

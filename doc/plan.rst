@@ -147,13 +147,15 @@ The track buffer is the stage that is busy longest, from its first write in cycl
 Top pipeline and latency
 ------------------------
 
-The top registers the sixteen candidate buses twice on their way to the ranking logic, because the farthest tiles lie more than a cycle of wire away, and writes every slot into a candidate store indexed by sector and seed rank. The ranking keeps a sorted list of twelve 25-bit keys {survivor, SIG, ~sector, ~rank}, which are unique and sort in output order, and inserts four keys a cycle. A sorting network on all 16 x ``SEEDS`` keys, as first planned, would have cost about 20,000 cells, as much as all other top logic together, while the list costs about 5,000. The output formatter fetches eta, phi and z0 of the two words of each output cycle from the store by the sector and rank that each key carries.
+The top registers every link word and valid bit once on its way to its tile, together with a copy of the window for each sector, because a link arrives 450 ps into the cycle and the farthest tiles lie up to 420 um from the west pins. The configuration is registered once more near each band, in the cycle after the shadow loads and in every cycle of the core reset, so that it reaches the farthest tile of the band in a full cycle and the tiles see the shadow's reset values. The first window of a run reaches the tile pins more than 20 cycles after the shadow loads. The status counters take the valid bits and the window at the ports, as before, so their counts do not move with the link registers. The top registers the sixteen candidate buses twice on their way to the ranking logic, because the farthest tiles lie more than a cycle of wire away, and writes every slot into a candidate store indexed by sector and seed rank. The ranking keeps a sorted list of twelve 25-bit keys {survivor, SIG, ~sector, ~rank}, which are unique and sort in output order, and inserts four keys a cycle. A sorting network on all 16 x ``SEEDS`` keys, as first planned, would have cost about 20,000 cells, as much as all other top logic together, while the list costs about 5,000. The output formatter fetches eta, phi and z0 of the two words of each output cycle from the store by the sector and rank that each key carries.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Cycles
+   * - link register in the top, from the west pins to the tile pins
+     - 1
    * - tile, from the first window cycle to its last slot at the pins
      - 28
    * - two transport registers, candidate store and ranking (16 x ``SEEDS`` / 4 insertion steps)
@@ -161,9 +163,9 @@ The top registers the sixteen candidate buses twice on their way to the ranking 
    * - six output cycles, two words each
      - 6
    * - total, from the first input word to the last output word
-     - 45
+     - 46
 
-The bound of the requirements is 60 cycles. With four seeds the total would be 56. The testbench measures 45 cycles and an interval of 25 cycles between crossings under sustained load.
+The bound of the requirements is 60 cycles. With four seeds the total would be 57. The testbench measures 46 cycles and an interval of 25 cycles between crossings under sustained load.
 
 Verification
 ------------
@@ -216,6 +218,41 @@ Sign-off runs the same testbench on the synthesized and the final netlists, meas
    * - reset states
      - a four-state simulation in Icarus in which no control output is unknown after reset
 
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Three mutants of ``tiv_cone_sum`` survive the testbench. No sequence at the top's ports in operation can make them change an output, so they stay listed as survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Instance
+     - Change
+   * - tile
+     - 22
+     - ``g_seed[0].u_isolation_sum``
+     - ``any_window`` stuck at 1 in ``take_low``
+   * - tile
+     - 95
+     - ``g_seed[1].u_signal_sum``
+     - ``window_seen & ~sum_first`` stuck at 0 in ``window_seen``
+   * - top
+     - 106
+     - ``g_sector[14].u_tile.g_seed[0].u_signal_sum``
+     - ``sum_first`` stuck at 1 in ``~sum_first`` of ``window_seen``
+
+All three act only on ``take_low``, the write enable of ``snapshot_low``. In a processed crossing ``sum_clk`` has five edges. The first registers group 0 with ``sum_first`` high, which restarts ``window_seen``, the next three register groups 1 to 3, and the fifth registers group 3 again, because the lane clock has stopped. At the end of the crossing ``snapshot_low`` must hold the running sum before the first window lane. A cone total is read only in the slot of a present seed, because the cone totals and the veto feed only the candidate output, which drives zeros for an empty slot.
+
+Mutant 22 writes ``snapshot_low`` in every group up to the first window group instead of in that group alone. The extra writes come before the correct one, and ``window_seen`` blocks every write after it until the next ``sum_first``, so the correct value is the last one written. A present seed always has a window group, since its own track is valid and lies at z0 distance 0 from itself. The mutant therefore changes ``snapshot_low`` only in a crossing where seed 0 is empty, and that slot is never read.
+
+Mutants 95 and 106 reduce ``window_seen`` to the window flag of the previous group, so ``take_low`` is set again in a window group that follows a group without window lanes. This differs from the design only when the window lanes form two runs with a gap between them. The lanes receive the tracks in z0 order with the empty entries last, and the window is the interval of z0 within ``DZ`` of the seed, computed exactly in 10 bits. The window lanes are therefore a single run in every crossing, and the fifth edge sets no ``take_low`` because it repeats group 3.
+
+The mutated enables can still differ while the tile reset forces ``sum_clk`` open, and at the first edge of the next crossing, which writes stale values. A reset clears the tokens of a crossing in flight, so that crossing never reaches its slots, and a present seed of a later crossing overwrites both snapshots. The seed registers load only in the crossing's own pick cycles, ``DZ`` cannot change during a crossing because the shadow loads only while the sequencer is idle, and window starts are at least 25 cycles apart, so no two crossings share the sum stage.
+
+The argument assumes ``scan_en`` at 0, as the chapter on ports and registers requires in operation. At 1 every clock gate is open and the sum registers take edges beyond the five, so the sign-off's proof, which leaves every input port free, cannot replace these mutants.
+
 Tile floorplan
 --------------
 
@@ -230,7 +267,7 @@ The top's wires in these corridors couple to the tile's M5 and M6 wires, and nei
 Port budgets
 ------------
 
-The top's budgets are the specification's: 450 ps of input delay on ``trk_*`` from the link receivers, 550 ps of output delay on ``cand_*`` to the serializer, and 4 ns on ``apb_*``, with 0 ps minimum for hold. Every budget counts from the mean clock arrival at the registers. The link words run from the west pins to the tiles with no register in the top, so a tile's link budget is the top's 450 ps plus the top's routing to it.
+The top's budgets are the specification's: 450 ps of input delay on ``trk_*`` from the link receivers, 550 ps of output delay on ``cand_*`` to the serializer, and 4 ns on ``apb_*``, with 0 ps minimum for hold. Every budget counts from the mean clock arrival at the registers. The top's 450 ps on the links end at its link registers. The tile's link budget dates from a plan without them, in which the top's 450 ps and its routing reached the tile pins, and it still holds, since a link register now drives each tile pin across at most 215 um of the top (sectors 4 and 9, from the channel east of the keep-out).
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +288,7 @@ The top's budgets are the specification's: 450 ps of input delay on ``trk_*`` fr
      - 4 ns in ``shift``
      - shift runs at 10 ns
 
-The tile's link input register is the port register of the links, so the top builds its clock tree to the tiles' internal registers with the insertion delay of the tile's Liberty view, and both levels share one mean clock arrival.
+The top builds its clock tree to the tiles' internal registers with the insertion delay of the tile's Liberty view, so that both levels share one mean clock arrival, and the paths from the link registers into the tiles' input registers see the same clock at both ends.
 
 The clock enters on the south edge at x = 119 um and feeds two trees. The top's own registers get theirs from the tree builder, with the tiles' clock pins disconnected. The tiles' tree is drawn by the flow from the floorplan, because the tree builder took only 2 of the 16 tile clock pins as sinks. A spine runs in the south strip under the south band, a trunk climbs the column channel nearest the tiles' mean clock pin (x = 238.3 um), and a spine runs in the channel under each further band. SLVT repeaters stand at most 80 um apart on these runs, and each tile has a leaf buffer just below its clock pin. Delay cells ahead of the early leaves bring every tile pin within 10 ps of the latest at SS. Delay cells ahead of whichever root is early then bring the tiles' registers, counted with the insertion delay of the tile's Liberty view, within 8 ps of the mean arrival at the top's registers at SS.
 
@@ -264,6 +301,6 @@ At a third of the height the keep-out, centred at (119.18, 136.62) um, spans the
 
 The keep-out holds no cells, no standard-cell rows and no shapes on M1 to M5. The rows of the top are cut around it, a placement blockage covers it, and routing blockages close M1 to M5 over it, while M6 and M7 cross it. The 1,569 link pins stand on the west edge in sector order, alternating between M4 and M6 at 0.096 um, with each band's sectors beside their band. The candidate pins are on the east edge, and the APB, clock, reset and scan pins on the south edge on M5 and M7, each tile's scan pins below that tile.
 
-The link words run from the west pins to the tiles' input registers with no register in the top. The sector 4 and 9 links pass the keep-out to reach the farthest tiles of their bands, and sector 15 crosses the north band. A repeater stands in every second channel on these east-west runs.
+Each link word and valid bit runs from its west pin to a link register and on to its tile pin. The sector 4 and 9 links pass the keep-out to reach the farthest tiles of their bands, and sector 15 crosses the north band. The register stands in the channel nearest the middle of its run, at the height of its tile pin, and every other channel on the way, and the hole beside the keep-out where a row lies at that height, holds a repeater. The runs of the bands' first tiles (sectors 0, 5 and 10) end at the west margin, whose 4 um carry the wires to those tiles' pins, so their registers stand in the channel or strip below each of these tiles, within 16 um of its west edge.
 
 The top's grid has rails on M1 and M2, straps on M5 and M6 over its own rows, M6 straps only outside the tiles' corridors, M7 straps 0.544 um wide at 5.4 um that also join the tiles' M6 supply pins, and an M8 and M9 mesh of 1.6 um straps at 10 um that carries the supply pins of the block. Signals route on M2 to M7.

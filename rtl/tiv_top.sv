@@ -28,6 +28,7 @@ module tiv_top
 );
 
   localparam int COUNTERS = 7;
+  localparam int BANDS = 3;
 
   // a workload of a few hundred crossings carries into the high half of the word counters
   localparam int COUNTER_LOW_BITS = 16;
@@ -66,7 +67,18 @@ module tiv_top
   logic [VETO_B_BITS-1:0] cfg_veto_b;
   logic [PICK_PHI_BITS-1:0] cfg_pick_phi;
 
+  logic [BANDS-1:0][PT_BITS-1:0] band_seed_pt_min;
+  logic [BANDS-1:0][D2_BITS-1:0] band_r_sig2;
+  logic [BANDS-1:0][D2_BITS-1:0] band_r_iso2;
+  logic [BANDS-1:0][Z0_BITS-1:0] band_dz;
+  logic [BANDS-1:0][SUM_BITS-1:0] band_veto_a;
+  logic [BANDS-1:0][VETO_B_BITS-1:0] band_veto_b;
+  logic [BANDS-1:0][PICK_PHI_BITS-1:0] band_pick_phi;
+
   logic trk_window;
+  logic [SECTORS-1:0][LINKS-1:0] link_valid;
+  logic [SECTORS-1:0][LINKS*WORD_BITS-1:0] link_word;
+  logic [SECTORS-1:0] link_window;
   logic shadow_load;
   logic crossing_start;
   logic sequence_error;
@@ -241,21 +253,58 @@ module tiv_top
     .snapshot     (snapshot)
   );
 
-  // sector tiles
+  // configuration, registered once more near each band of tiles
+  for (genvar band = 0; band < BANDS; band++) begin : g_band
+    tiv_config_stage u_config_stage (
+      .clk             (clk),
+      .rst_n           (block_rst_n[RST_SHADOW]),
+      .test_enable     (scan_en),
+      .load            (shadow_load),
+      .seed_pt_min     (cfg_seed_pt_min),
+      .r_sig2          (cfg_r_sig2),
+      .r_iso2          (cfg_r_iso2),
+      .dz              (cfg_dz),
+      .veto_a          (cfg_veto_a),
+      .veto_b          (cfg_veto_b),
+      .pick_phi        (cfg_pick_phi),
+      .cfg_seed_pt_min (band_seed_pt_min[band]),
+      .cfg_r_sig2      (band_r_sig2[band]),
+      .cfg_r_iso2      (band_r_iso2[band]),
+      .cfg_dz          (band_dz[band]),
+      .cfg_veto_a      (band_veto_a[band]),
+      .cfg_veto_b      (band_veto_b[band]),
+      .cfg_pick_phi    (band_pick_phi[band])
+    );
+  end
+
+  // sector tiles, each behind one register stage on its links
   for (genvar sector = 0; sector < SECTORS; sector++) begin : g_sector
+    localparam int BAND = sector < 5 ? 0 : sector < 10 ? 1 : 2;
+
+    tiv_link_stage u_link_stage (
+      .clk         (clk),
+      .rst_n       (block_rst_n[sector]),
+      .trk_valid   (trk_valid[LINKS*sector +: LINKS]),
+      .trk_word    (trk_word[LINKS*WORD_BITS*sector +: LINKS*WORD_BITS]),
+      .trk_window  (trk_window),
+      .link_valid  (link_valid[sector]),
+      .link_word   (link_word[sector]),
+      .link_window (link_window[sector])
+    );
+
     tiv_tile u_tile (
       .clk             (clk),
       .rst_n           (block_rst_n[sector]),
-      .trk_valid       (trk_valid[LINKS*sector +: LINKS]),
-      .trk_word        (trk_word[LINKS*WORD_BITS*sector +: LINKS*WORD_BITS]),
-      .trk_window      (trk_window),
-      .cfg_seed_pt_min (cfg_seed_pt_min),
-      .cfg_r_sig2      (cfg_r_sig2),
-      .cfg_r_iso2      (cfg_r_iso2),
-      .cfg_dz          (cfg_dz),
-      .cfg_veto_a      (cfg_veto_a),
-      .cfg_veto_b      (cfg_veto_b),
-      .cfg_pick_phi    (cfg_pick_phi),
+      .trk_valid       (link_valid[sector]),
+      .trk_word        (link_word[sector]),
+      .trk_window      (link_window[sector]),
+      .cfg_seed_pt_min (band_seed_pt_min[BAND]),
+      .cfg_r_sig2      (band_r_sig2[BAND]),
+      .cfg_r_iso2      (band_r_iso2[BAND]),
+      .cfg_dz          (band_dz[BAND]),
+      .cfg_veto_a      (band_veto_a[BAND]),
+      .cfg_veto_b      (band_veto_b[BAND]),
+      .cfg_pick_phi    (band_pick_phi[BAND]),
       .test_mode       (test_mode),
       .scan_en         (scan_en),
       .scan_in         (tile_scan_in[8*sector +: 8]),

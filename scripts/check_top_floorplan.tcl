@@ -70,11 +70,18 @@ set tile_master ""
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set tile_master [$inst getMaster]
+  # back through repeaters and the link register to the port
   set net [[$inst findITerm {trk_valid[0]}] getNet]
   while {$net ne "NULL" && ![llength [$net getBTerms]]} {
     set driver [net_driver $net]
-    if {$driver eq "" || ![is_repeater $driver]} break
-    set net [input_net $driver]
+    if {$driver eq ""} break
+    if {[is_repeater $driver]} {
+      set net [input_net $driver]
+    } elseif {[regexp {^(SDFH|DFFHQN)} [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm D] getNet]
+    } else {
+      break
+    }
   }
   set sector ""
   if {$net ne "NULL"} {

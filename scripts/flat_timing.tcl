@@ -223,7 +223,8 @@ if {$mode eq "func"} {
   }
 }
 
-# link paths: a sector's link ports through its tile's link pins
+# link paths of each sector in two legs: from its ports into the top's link
+# registers, and from those registers through its tile's link pins
 proc bus_pins {tile bus} {
   set pins {}
   foreach pin [get_pins -of_objects [dict get $::tiles_by_name $tile]] {
@@ -257,26 +258,24 @@ proc link_slack {sector side} {
     return
   }
   set check [expr {$side eq "max" ? "setup" : "hold"}]
-  set paths [find_timing_paths -from $ports -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
-  if {![llength $paths]} {
-    result 0 "link $check $tile: no timed path"
-    return
+  foreach {leg through} [list "ports of sector $sector" [list -from $ports] "into $tile" [list -through $pins]] {
+    set paths [find_timing_paths {*}$through -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      result 0 "link $check $leg: no timed path"
+      continue
+    }
+    set worst [get_property [lindex $paths 0] slack]
+    result [expr {$worst >= 0}] [format "%-36s WNS %8s ps  ports %d" "link $check $leg" [ps $worst] [llength $ports]]
+    report_checks {*}$through -path_delay $side -format full_clock_expanded -digits 1 >> $::paths_file
   }
-  set worst [get_property [lindex $paths 0] slack]
-  result [expr {$worst >= 0}] [format "%-36s WNS %8s ps  ports %d" "link $check $tile" [ps $worst] [llength $ports]]
-  report_checks -from $ports -through $pins -path_delay $side -format full_clock_expanded -digits 1 >> $::paths_file
 }
 
-# sectors 4 and 9 cross the keep-out
-if {$mode eq "func" && $corner eq "SS"} {
-  foreach sector {4 9} {
+# every sector's links, setup at SS in operation and hold at each corner
+for {set sector 0} {$sector < $tile_count} {incr sector} {
+  if {$mode eq "func" && $corner eq "SS"} {
     link_slack $sector max
   }
-}
-if {$corner eq "FF"} {
-  for {set sector 0} {$sector < $tile_count} {incr sector} {
-    link_slack $sector min
-  }
+  link_slack $sector min
 }
 
 result [expr {$failures == 0}] "$session: $failures failures"

@@ -323,6 +323,15 @@ module tiv_top_tb;
     end
   end
 
+  // scan ports in operation
+  // scan_en stays 0 in every run, so random scan inputs must never reach a register and the scan outputs stay 0
+  always @(negedge clk) begin
+    scan_in <= 4'($urandom);
+    tile_scan_in <= {$urandom, $urandom, $urandom, $urandom};
+    if (scan_out != '0) fail($sformatf("scan_out is %h in operation", scan_out));
+    if (tile_scan_out != '0) fail($sformatf("tile_scan_out is %h in operation", tile_scan_out));
+  end
+
   function automatic realtime pclk_rise_after(realtime t);
     return PCLK_START + PCLK_PERIOD * ($floor((t - PCLK_START) / PCLK_PERIOD) + 1.0);
   endfunction
