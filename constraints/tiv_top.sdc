@@ -15,9 +15,6 @@ set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
 # track links, west edge
-# The words and valid bits end at the input registers inside the tiles, so at
-# this level they are timed against the setup and hold arcs of the tile's
-# Liberty. Only trk_bx_start ends at a register of the top, in the sequencer.
 set link_inputs [get_ports {trk_bx_start trk_valid[*] trk_word[*]}]
 set_input_delay {*}$core_outside -max 450 $link_inputs
 set_input_delay {*}$core_outside -min 0 $link_inputs

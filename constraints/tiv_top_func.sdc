@@ -8,8 +8,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 set reset_from_pin 1
 set scan_budget 500
-# In operation the scan outputs carry the last flip-flop of each chain, which
-# nothing outside samples; their budget only keeps them timed, and a tile of
-# the north band reaches the south edge through about 370 ps of wire.
+# in operation the scan outputs are gated to 0 by scan_en
 set scan_output_budget 300
 source constraints/tiv_top.sdc
+
+# In operation the scan inputs are ignored: scan_en holds every scan flop on
+# its functional input, so no value on a scan input reaches a register. The
+# testbench drives them with random values in operation.
+set_false_path -from [get_ports {scan_in[*] tile_scan_in[*]}]

@@ -14,13 +14,21 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+if {[llength [info procs before_repair]]} {
+  before_repair
+}
+
 # repair, then a buffer in front of each hold endpoint that repair leaves
 # A level whose routed wires break the slew limits repairs them first.
 if {[info exists eco_max_wire_length]} {
   repair_design -max_wire_length $eco_max_wire_length
 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
-repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+if {[llength [info procs repair_hold]]} {
+  repair_hold
+} else {
+  repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+}
 set endpoints {}
 foreach corner $corners {
   foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
@@ -59,6 +67,9 @@ if {[llength [info procs before_legalize]]} {
   before_legalize
 }
 detailed_placement {*}$eco_placement_options
+if {[llength [info procs after_legalize]]} {
+  after_legalize
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -78,7 +78,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -max_wire_length $repeater_distance
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+repair_hold
 
 move_into_channels
 detailed_placement -max_displacement $legalize_displacement

@@ -6,16 +6,14 @@ set dbu [$block getDbUnitsPerMicron]
 # synthesis buffers give way to placement-aware repair
 remove_buffers
 
-# tiles by sector, from the link bits that reach them
+# tiles by sector
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tile_master} continue
-  set net [[$inst findITerm {trk_valid[0]}] getNet]
-  set bterms [$net getBTerms]
-  if {[llength $bterms] != 1 || ![regexp {^trk_valid\[(\d+)\]$} [[lindex $bterms 0] getName] -> bit]} {
-    utl::error FLW 10 "[$inst getName] takes no link bit straight from a port"
+  if {![regexp {^g_sector\\?\[(\d+)\\?\]\.u_tile$} [$inst getName] -> sector]} {
+    utl::error FLW 10 "[$inst getName] is no sector's tile"
   }
-  dict set tiles [expr {$bit / 2}] $inst
+  dict set tiles $sector $inst
 }
 if {[dict size $tiles] != 16} {
   utl::error FLW 11 "found [dict size $tiles] tiles, expected 16"

@@ -62,7 +62,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
 # hold is repaired with placement parasitics; the routed top's ECO stage
 # repairs hold again with extracted parasitics.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+repair_hold
 move_into_channels
 detailed_placement -max_displacement $legalize_displacement
 global_route -end_incremental -congestion_report_file $reports/global_route_repaired_congestion.rpt

@@ -55,6 +55,16 @@ if {![info exists ::clock_tree_built]} {
   read_constraints $sdc_file
 }
 
+# Operation leaves the scan inputs untimed, but shift checks their hold like
+# any other input's, so hold is repaired with that exception lifted.
+proc repair_hold {} {
+  global hold_margin sdc_file
+  repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+  unset_path_exceptions -from [get_ports {scan_in[*] tile_scan_in[*]}]
+  repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+  read_constraints $sdc_file
+}
+
 source flow/scripts/checks.tcl
 source $platform_dir/setRC.tcl
 # the platform leaves M8 and M9 without resistance, which stops the grid analysis

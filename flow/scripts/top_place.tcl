@@ -2,13 +2,15 @@ set input_stage stitch
 source flow/scripts/top_open.tcl
 source flow/scripts/top_reports.tcl
 
-# link repeaters
-# Repair strung up to eleven buffers on a link word, moved back and forth
-# between channels, and the sector 9 word read 564 ps from its port to its
-# tile. Each word from its port buffer to a tile behind its band's first tile
-# therefore gets one repeater in each channel on its way, and one in the hole
-# beside the keep-out where a row lies at its height, all in a straight line
-# at the height of its tile pin.
+# link registers and repeaters
+# Every link word and valid bit is registered once on its way to its tile.
+# Repair strung up to eleven buffers on a link (record r07), so the flow draws
+# each run itself: the register stands in the channel nearest the middle of
+# the run, at the height of the tile pin, and each other channel on the way,
+# and the hole beside the keep-out where a row lies at that height, gets one
+# repeater. The run of a band's first tile ends at the west margin, which
+# carries the wires to that tile's pins and has no room for cells, so its
+# registers stand side by side in the channel or strip below that tile.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach blockage [$block getBlockages] {
@@ -28,21 +30,6 @@ foreach sectors $band_sectors {
     dict lappend gaps [lindex $sectors 0] [list [lindex $edges [expr {$i - 1}] 1] [lindex $edges $i 0]]
   }
 }
-set tile_link_pins {}
-foreach cell [get_cells -filter "ref_name == $tile_master" *] {
-  regexp {g_sector\[(\d+)\]} [get_full_name $cell] -> sector
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    dict set tile_link_pins $sector [get_property $pin lib_pin_name] $pin
-  }
-}
-proc driver_of {iterm} {
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  utl::error FLW 78 "[[$iterm getNet] getName] has no driver"
-}
 proc driver_of_net {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -51,9 +38,19 @@ proc driver_of_net {net} {
   }
   return ""
 }
+proc cell_kind {inst} {
+  set master [[$inst getMaster] getName]
+  foreach {pattern kind} {BUF* buffer INV* inverter SDFH* register DFFHQN* register} {
+    if {[string match $pattern $master]} {
+      return $kind
+    }
+  }
+  return other
+}
+
+# the register, its output inverters and the buffers on either side
 set removed {}
 set plans {}
-set unloaded 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^trk_(word|valid)\[(\d+)\]$} [$bterm getName] -> kind bit]} continue
   set width [expr {$kind eq "word" ? 96 : 2}]
@@ -63,92 +60,138 @@ foreach bterm [$block getBTerms] {
       set first_sector [lindex $sectors 0]
     }
   }
-  if {$sector == $first_sector} continue
   set tile [$block findInst "g_sector\\\[$sector\\\].u_tile"]
-  set pin_name "trk_$kind\[[expr {$bit % $width}]\]"
-  set tile_pin [$tile findITerm $pin_name]
-  # The valid bits also reach the top's word counters, so the tile pin is
-  # taken off the buffers that repair put on the way and joins the port
-  # buffer's output, and the buffers that then drive nothing are removed.
-  set net [$bterm getNet]
-  if {$kind eq "valid"} {
-    set port_buffers [lmap iterm [$net getITerms] {$iterm getInst}]
-    if {[llength $port_buffers] != 1} {
-      utl::error FLW 114 "[$bterm getName] drives [llength $port_buffers] cells, not its port buffer alone"
-    }
-    set port_buffer [lindex $port_buffers 0]
-    set port_net [[$port_buffer findITerm Y] getNet]
-    set old_net [$tile_pin getNet]
-    if {$old_net ne $port_net} {
-      $tile_pin disconnect
-      $tile_pin connect $port_net
-      while {![llength [lmap iterm [$old_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
-        set driver [driver_of_net $old_net]
-        if {$driver eq "" || $driver eq $port_buffer || ![string match BUF* [[$driver getMaster] getName]]} break
-        set next_net [[$driver findITerm A] getNet]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $old_net
-        set old_net $next_net
-        incr unloaded
-      }
-    }
-    lappend plans [list $port_buffer $tile $tile_pin [dict get $tile_link_pins $sector $pin_name] $first_sector]
-    continue
+  set tile_pin [$tile findITerm "trk_$kind\[[expr {$bit % $width}]\]"]
+  set port_buffers [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
+  if {[llength $port_buffers] != 1 || [cell_kind [lindex $port_buffers 0]] ne "buffer"} {
+    utl::error FLW 114 "[$bterm getName] drives [llength $port_buffers] cells, not its port buffer alone"
   }
-  # the chain of buffers from the port to the tile pin
-  set chain {}
+  set port_buffer [lindex $port_buffers 0]
+  set inverters {}
+  set net [$tile_pin getNet]
   while {1} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend loads $iterm
-      }
+    set driver [driver_of_net $net]
+    if {$driver eq ""} {
+      utl::error FLW 78 "[$net getName] on the link of [$bterm getName] has no driver"
     }
-    if {[llength $loads] != 1} {
-      utl::error FLW 75 "[$net getName] on the link of [$bterm getName] has [llength $loads] loads"
+    set kind_of_driver [cell_kind $driver]
+    if {$kind_of_driver eq "register"} break
+    if {$kind_of_driver eq "buffer"} {
+      lappend removed $driver
+    } elseif {$kind_of_driver eq "inverter"} {
+      lappend inverters $driver
+    } else {
+      utl::error FLW 76 "[$bterm getName] reaches [$driver getName] before its link register"
     }
-    set load [lindex $loads 0]
-    if {$load eq $tile_pin} break
-    set buffer [$load getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} {
-      utl::error FLW 76 "[$bterm getName] reaches [$buffer getName] before its tile"
-    }
-    lappend chain $buffer
-    set net [[$buffer findITerm Y] getNet]
+    set net [[$driver findITerm A] getNet]
   }
-  lappend removed {*}[lrange $chain 1 end]
-  lappend plans [list [lindex $chain 0] $tile $tile_pin [dict get $tile_link_pins $sector $pin_name] $first_sector]
+  set register $driver
+  set net [[$register findITerm D] getNet]
+  while {1} {
+    set driver [driver_of_net $net]
+    if {$driver eq $port_buffer} break
+    if {$driver eq "" || [cell_kind $driver] ne "buffer"} {
+      utl::error FLW 75 "the link register [$register getName] is not driven from [$bterm getName] through buffers"
+    }
+    lappend removed $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  lappend plans [list $port_buffer $register $inverters $tile $tile_pin $sector $first_sector]
 }
 # remove_buffers strips every buffer when its list is empty
 if {[llength $removed]} {
-  remove_buffers {*}[lmap inst $removed {$inst getName}]
+  remove_buffers {*}[lmap inst [lsort -unique $removed] {$inst getName}]
 }
-set inserted 0
+
+# Repeaters are drawn in the database, one behind the other from the load,
+# since the register names hold brackets that the timer's patterns would read.
+set repeater_master [[ord::get_db] findMaster $link_repeater]
+set repeaters 0
+proc add_repeater {load x y} {
+  global repeater_master repeaters
+  set block [ord::get_db_block]
+  set repeater [odb::dbInst_create $block $repeater_master link_repeater_$repeaters]
+  set net [odb::dbNet_create $block link_$repeaters]
+  incr repeaters
+  set box [$repeater getBBox]
+  $repeater setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+  $repeater setPlacementStatus PLACED
+  set driven [$load getNet]
+  $load disconnect
+  $load connect $net
+  [$repeater findITerm A] connect $driven
+  [$repeater findITerm Y] connect $net
+  return [$repeater findITerm A]
+}
+proc place_after {cells x y} {
+  foreach cell $cells {
+    set box [$cell getBBox]
+    $cell setLocation $x [expr {$y - [$box getDY] / 2}]
+    set x [expr {$x + [$box getDX]}]
+  }
+}
+
+set first_tile_registers {}
+set middles {}
 foreach plan $plans {
-  lassign $plan port_buffer tile tile_pin load first_sector
-  set start [[$port_buffer getBBox] xMax]
-  set stop [[$tile getBBox] xMin]
+  lassign $plan port_buffer register inverters tile tile_pin sector first_sector
   set pin_box [$tile_pin getBBox]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set sites {}
+  if {$sector == $first_sector} {
+    dict lappend first_tile_registers $sector [list $y $port_buffer $register $inverters $tile]
+    continue
+  }
+  set start [[$port_buffer getBBox] xMax]
+  set stop [[$tile getBBox] xMin]
+  set sites [list [expr {([[$port_buffer getBBox] xMin] + $start) / 2}]]
   foreach gap [dict get $gaps $first_sector] {
     lassign $gap x1 x2
     if {$x1 < $start || $x2 > $stop} continue
     if {$x2 - $x1 > 2 * round($tile_channel * $dbu) && $y > [lindex $keepout_rows 0] && $y < [lindex $keepout_rows 1]} continue
     lappend sites [expr {($x1 + $x2) / 2}]
   }
-  set load_iterm $tile_pin
+  set middle [expr {$stop / 2}]
+  set register_x [lindex $sites 0]
+  foreach x $sites {
+    if {abs($x - $middle) < abs($register_x - $middle)} {
+      set register_x $x
+    }
+  }
+  dict incr middles [format "sector %d at %.1f um" $sector [expr {$register_x / double($dbu)}]]
+  set register_width [[$register getBBox] getDX]
+  place_after [concat [list $register] $inverters] [expr {$register_x - $register_width / 2}] $y
+  set load $tile_pin
   foreach x [lsort -integer -decreasing $sites] {
-    insert_buffer -buffer_cell $link_repeater -load_pins [list $load] -buffer_name link_repeater -net_name link \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    set repeater [driver_of $load_iterm]
-    set load_iterm [$repeater findITerm A]
-    set load [get_pins [$repeater getName]/A]
-    incr inserted
+    if {$x > $register_x} {
+      set load [add_repeater $load $x $y]
+    }
+  }
+  set load [$register findITerm D]
+  foreach x [lsort -integer -decreasing [lrange $sites 1 end]] {
+    if {$x < $register_x} {
+      set load [add_repeater $load $x $y]
+    }
   }
 }
-utl::info FLW 77 "link words: [llength $removed] buffers removed, $inserted repeaters placed in the channels"
-utl::info FLW 115 "valid bits: $unloaded buffers left without loads removed"
+# The highest tile pins take the registers nearest the margin, so that no
+# wire from a register to its pin is much longer than the tile's height.
+dict for {sector placed} $first_tile_registers {
+  set count [llength $placed]
+  set index 0
+  foreach entry [lsort -integer -decreasing -index 0 $placed] {
+    lassign $entry y port_buffer register inverters tile
+    set box [$tile getBBox]
+    set x [expr {[$box xMin] + round($index * $first_tile_register_spread * $dbu / $count)}]
+    set row_y [expr {[$box yMin] - round($tile_channel * $dbu / 2)}]
+    place_after [concat [list $port_buffer $register] $inverters] $x $row_y
+    incr index
+  }
+  dict incr middles [format "sector %d below its tile" $sector] $count
+}
+dict for {where count} $middles {
+  utl::info FLW 77 "$count link registers of $where"
+}
+utl::info FLW 115 "link registers: [llength [lsort -unique $removed]] buffers removed, $repeaters repeaters placed in the channels"
 
 # scan_en and test_mode are constant in either mode, so the timer sees no slew
 # on them: free them while their trees to the tiles and the flops are buffered

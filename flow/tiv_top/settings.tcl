@@ -59,6 +59,9 @@ set off_chain_instances {}
 set synchronizer_first_stages {*_sync.stage1*}
 set chain_band_height 1.08
 set scan_port_buffer BUFx4_ASAP7_75t_L
+set scan_output_gate AND2x2_ASAP7_75t_L
+# operation ignores the scan inputs, so their loads have no timed path there
+set untimed_inputs {scan_in[*] tile_scan_in[*]}
 
 # placement
 set min_routing_layer M2
@@ -69,6 +72,10 @@ set place_density 0.65
 # links to the far tiles of the lower bands missed by 74 ps at placement
 set repeater_distance 100
 set link_repeater BUFx12f_ASAP7_75t_L
+# the link registers of a band's first tile stand below it over this width
+# from its west edge, in um (about 14 rows of the channel take 98 of them in
+# 16 um)
+set first_tile_register_spread 16.0
 # in microns, a tile's width, so that a cell that the global placer leaves over a
 # tile reaches a row in one of the channels beside it
 set legalize_displacement {70 70}
