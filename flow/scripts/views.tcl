@@ -118,9 +118,114 @@ if {![file exists $spef]} {
 read_spef $spef
 
 # Liberty with this corner alone, the clock taken at the tile pin
+# The model sets its own port delays, so the budgets are read against the
+# clock edge: a budget with a reference pin could not be replaced below.
+unset ::clock_tree_built
 source flow/scripts/clock_driver.tcl
 read_without_clock_driver [list read_constraints $sdc_file]
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 set suffix [string tolower $view_corner]
-write_timing_model -library_name ${design}_$suffix -cell_name $design $views/${design}_$suffix.lib
+set liberty $views/${design}_$suffix.lib
+write_timing_model -library_name ${design}_$suffix -cell_name $design $liberty
+
+# write_timing_model times the checks at the inputs without set_timing_derate,
+# which leaves out 5% of the tile's own data and clock paths behind every
+# input (up to 18 ps at SS), while the parent derates only its own cells
+# ahead of the pin. The checks are taken again from the derated timing with
+# each input at the clock edge: a setup margin is the period less the slack,
+# a hold margin the negative slack.
+proc input_checks {} {
+  set clock [all_clocks]
+  set period [get_property $clock period]
+  set clock_sources [lmap source [get_property $clock sources] {get_full_name $source}]
+  # ports held by set_case_analysis or left unconnected have no checks in the model
+  set inputs [lmap port [all_inputs] {
+    set net [[ord::get_db_block] findBTerm [get_full_name $port]]
+    set net [expr {$net eq "NULL" ? "NULL" : [$net getNet]}]
+    if {[get_full_name $port] in $clock_sources || $net eq "NULL" || ![llength [$net getITerms]]
+        || [sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} continue
+    set port
+  }]
+  set_input_delay 0 -clock $clock $inputs
+  set_clock_uncertainty 0 $clock
+  set checks {}
+  foreach port $inputs {
+    foreach rf {rise fall} {
+      set setup [get_property $port slack_max_$rf]
+      if {abs($setup) < 1e20} {
+        dict set checks [get_full_name $port] setup $rf [expr {$period - $setup}]
+      }
+      set hold [get_property $port slack_min_$rf]
+      if {abs($hold) < 1e20} {
+        dict set checks [get_full_name $port] hold $rf [expr {-$hold}]
+      }
+    }
+  }
+  return $checks
+}
+
+# Each constraint value of the written Liberty is replaced from checks, or
+# only compared with it when compare is set.
+proc edit_input_checks {liberty checks {compare 0}} {
+  set file [open $liberty]
+  set lines [split [read $file] \n]
+  close $file
+  set pin ""
+  set check ""
+  set rf ""
+  set count 0
+  set worst 0.0
+  foreach index [lsearch -all -regexp $lines {pin\(|timing_type|_constraint|values\(}] {
+    set line [lindex $lines $index]
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set check ""
+    } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+      set check [expr {$type in {setup_rising hold_rising} ? [lindex [split $type _] 0] : ""}]
+    } elseif {[regexp {(rise|fall)_constraint} $line -> rf]} {
+    } elseif {$check ne "" && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head value tail]} {
+      if {![dict exists $checks $pin $check $rf]} {
+        lappend ::unmatched_checks "$pin $check $rf"
+        continue
+      }
+      set timed [dict get $checks $pin $check $rf]
+      set worst [expr {max($worst, abs($timed - $value))}]
+      lset lines $index [format "%s%.5f%s" $head $timed $tail]
+      dict unset checks $pin $check $rf
+      incr count
+    }
+  }
+  dict for {pin sides} $checks {
+    dict for {check rfs} $sides {
+      if {[dict size $rfs]} {
+        utl::error FLW 66 "the timing has a $check check at $pin that the model does not"
+      }
+    }
+  }
+  if {[info exists ::unmatched_checks]} {
+    utl::warn FLW 65 "[llength $::unmatched_checks] checks of the model are kept as written, since the timing has no path for them: [lrange $::unmatched_checks 0 5]"
+    unset ::unmatched_checks
+  }
+  if {$compare} {
+    # the same timing without derates must give back the model's own values
+    if {$worst > 0.5} {
+      utl::error FLW 67 [format "input checks differ from write_timing_model by up to %.2f ps" $worst]
+    }
+    utl::info FLW 68 [format "%d input checks agree with write_timing_model within %.3f ps" $count $worst]
+    return
+  }
+  set file [open $liberty w]
+  puts -nonewline $file [join $lines \n]
+  close $file
+  utl::info FLW 69 [format "%d input checks derated, by up to %.1f ps" $count $worst]
+}
+
+set derated [input_checks]
+foreach side {early late} {
+  foreach kind {cell_delay net_delay} {
+    set_timing_derate -$side -$kind 1.0
+  }
+}
+edit_input_checks $liberty [input_checks] 1
+edit_input_checks $liberty $derated
 

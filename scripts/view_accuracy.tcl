@@ -1,0 +1,420 @@
+set tile_master tiv_tile
+set tile_count 16
+# classes of the tile's boundary: mode, direction and pin patterns
+# In operation the scan inputs are false paths, so the scan ports are timed in shift.
+set classes {
+  links         func  input  {trk_word* trk_valid*}
+  window        func  input  {trk_window}
+  configuration func  input  {cfg_*}
+  reset         func  input  {rst_n}
+  candidates    func  output {cand_*}
+  scan_in       shift input  {scan_in*}
+  scan_out      shift output {scan_out*}
+}
+set bound 10.0
+
+foreach name {MODEL CORNER OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL  $name is not set"
+    exit 1
+  }
+}
+set model $::env(MODEL)
+set corner [string toupper $::env(CORNER)]
+set out_dir $::env(OUT)
+set mode [expr {[info exists ::env(MODE)] && $::env(MODE) ne "" ? $::env(MODE) : "func"}]
+set suffix ${mode}_[string tolower $corner]
+file mkdir $out_dir
+
+proc ps {value} {
+  return [format %.1f $value]
+}
+
+# comparison of the two tables of one corner
+if {$model eq "compare"} {
+  set failures 0
+  set report [open $out_dir/compare_$suffix.txt w]
+  proc note {line} {
+    puts $line
+    puts $::report $line
+  }
+  proc fail {line} {
+    incr ::failures
+    note "FAIL  $line"
+  }
+  foreach side {view flat} {
+    set file $out_dir/${side}_$suffix.tsv
+    if {![file isfile $file]} {
+      fail "$corner $mode: no $side table $file"
+      continue
+    }
+    set channel [open $file]
+    set complete 0
+    while {[gets $channel line] >= 0} {
+      set fields [split $line \t]
+      switch [lindex $fields 0] {
+        slack {
+          lassign $fields - class sector check slack pins
+          dict set table $side $class $sector $check [list $slack $pins]
+        }
+        source - mean {
+          dict lappend notes $side [lrange $fields 1 end]
+        }
+        end {
+          set complete 1
+        }
+        default {
+          fail "$corner $mode: unparsed line in $file: '$line'"
+        }
+      }
+    }
+    close $channel
+    if {!$complete} {
+      fail "$corner $mode: the $side table ends without its end line"
+    }
+  }
+  if {$failures} {
+    close $report
+    exit 1
+  }
+  foreach side {view flat} {
+    foreach fields [dict get $notes $side] {
+      note [format "      %-5s %s" $side [join $fields {  }]]
+    }
+  }
+
+  note [format "%-14s %-6s %6s %10s %10s %10s  %s" class check sector view flat view-flat verdict]
+  foreach {class class_mode direction patterns} $::classes {
+    if {$class_mode ne $mode} {
+      continue
+    }
+    foreach check {setup hold} {
+      set worst_view ""
+      set worst_flat ""
+      set worst_difference ""
+      set worst_sector ""
+      set untimed {}
+      for {set sector 0} {$sector < $tile_count} {incr sector} {
+        if {![dict exists $table view $class $sector $check] || ![dict exists $table flat $class $sector $check]} {
+          lappend untimed "sector $sector missing"
+          continue
+        }
+        set view [lindex [dict get $table view $class $sector $check] 0]
+        set flat [lindex [dict get $table flat $class $sector $check] 0]
+        if {$view eq "none" || $flat eq "none"} {
+          lappend untimed "sector $sector: view $view, flat $flat"
+          continue
+        }
+        set difference [expr {$view - $flat}]
+        note [format "      %-14s %-6s %6d %10s %10s %10s" $class $check $sector [ps $view] [ps $flat] [ps $difference]]
+        if {$worst_view eq "" || $view < $worst_view} {
+          set worst_view $view
+        }
+        if {$worst_flat eq "" || $flat < $worst_flat} {
+          set worst_flat $flat
+        }
+        if {$worst_difference eq "" || $difference > $worst_difference} {
+          set worst_difference $difference
+          set worst_sector $sector
+        }
+      }
+      if {[llength $untimed]} {
+        fail [format "%-14s %-6s no timed path: %s" $class $check [join $untimed {; }]]
+      }
+      if {$worst_difference eq ""} {
+        continue
+      }
+      set line [format "%-14s %-6s %6s %10s %10s %10s" $class $check $worst_sector \
+        [ps $worst_view] [ps $worst_flat] [ps $worst_difference]]
+      if {$worst_difference > $bound} {
+        fail "$line  view optimistic by more than [ps $bound] ps"
+      } else {
+        note "ok    $line"
+      }
+    }
+  }
+  if {$failures} {
+    note "FAIL  $corner $mode: $failures classes fail, see $out_dir/compare_$suffix.txt"
+  } else {
+    note "ok    $corner $mode: every class within [ps $bound] ps of flat timing"
+  }
+  close $report
+  exit [expr {$failures ? 1 : 0}]
+}
+
+# timing session: the top with its tiles as views or as netlists
+if {$model ni {view flat}} {
+  puts "FAIL  MODEL is $model, not view, flat or compare"
+  exit 1
+}
+set inputs [expr {$model eq "view" ? {TOP_NETLIST TOP_SPEF TILE_LIB} : {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF}}]
+set table_file $out_dir/${model}_$suffix.tsv
+set paths_file $out_dir/${model}_${suffix}_paths.txt
+file delete $table_file $paths_file
+set table [open $table_file w]
+
+proc abort {line} {
+  puts "FAIL  $::model $::corner $::mode: $line"
+  close $::table
+  file delete $::table_file
+  exit 1
+}
+
+foreach name $inputs {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    abort "$name is not set"
+  }
+  set file $::env($name)
+  if {![file isfile $file] || ![file readable $file] || [file size $file] == 0} {
+    abort "$name $file is missing, unreadable or empty"
+  }
+  puts $table "source\t$name\t$file\t[file size $file]\t[file mtime $file]"
+}
+set sdc constraints/tiv_top_$mode.sdc
+if {![file isfile $sdc]} {
+  abort "no constraints for mode $mode"
+}
+
+# a warning while reading means a name of one file that the other lacks
+proc read_quietly {label script} {
+  sta::redirect_string_begin
+  set status [catch {uplevel #0 $script} message]
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {$status} {
+    abort "$label: $message"
+  }
+  set warnings [regexp -all -inline -line {^Warning.*$} $messages]
+  if {[llength $warnings]} {
+    abort "$label: [llength $warnings] warnings, the first: [lindex $warnings 0]"
+  }
+}
+
+# cells at one corner
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+# the platform's own suppression, for timing groups on output pins
+suppress_msg 1212
+# clk and pclk share no period, and their crossings are bounded by set_max_delay
+suppress_msg 1010
+foreach vt {LVT RVT SLVT} {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_quietly "cell Liberty" [list read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz]
+  }
+  read_quietly "cell Liberty" [list read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+}
+if {$model eq "view"} {
+  read_quietly TILE_LIB [list read_liberty $::env(TILE_LIB)]
+  set lib_name [get_name [get_libs -quiet ${tile_master}_*]]
+  if {![string match -nocase *_$corner $lib_name]} {
+    abort "TILE_LIB is library $lib_name, not the $corner view"
+  }
+} else {
+  read_quietly TILE_NETLIST [list read_verilog $::env(TILE_NETLIST)]
+}
+read_quietly TOP_NETLIST [list read_verilog $::env(TOP_NETLIST)]
+read_quietly link {link_design tiv_top}
+
+set tiles [dict create]
+foreach tile [get_cells -quiet -filter "ref_name == $tile_master" *] {
+  if {![regexp {^g_sector\[(\d+)\]\.u_tile$} [get_full_name $tile] -> sector]} {
+    abort "tile instance [get_full_name $tile] is not named by its sector"
+  }
+  dict set tiles $sector $tile
+}
+if {[dict size $tiles] != $tile_count} {
+  abort "[dict size $tiles] instances of $tile_master in the top, not $tile_count"
+}
+
+# parasitics
+read_quietly TOP_SPEF [list read_spef $::env(TOP_SPEF)]
+if {$model eq "flat"} {
+  dict for {sector tile} $tiles {
+    read_quietly "TILE_SPEF at sector $sector" [list read_spef -path [get_full_name $tile] $::env(TILE_SPEF)]
+  }
+}
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+set partial 0
+set section ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line]} {
+    set section unannotated
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial]} {
+    set section partial
+  } elseif {[regexp {^ (\S+)$} $line -> name] && $section eq "unannotated"} {
+    lappend unannotated $name
+  } elseif {[regexp {^  ?\S+$} $line] && $section eq "partial"} {
+  } elseif {[string trim $line] ne ""} {
+    abort "report_parasitic_annotation: unparsed line '$line'"
+  }
+}
+if {$section eq "" || $partial} {
+  abort "parasitics: $partial partially annotated drivers"
+}
+# an unannotated driver passes only when it has no wire to extract
+proc wire_loads {pin} {
+  set count 0
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "wire"} {
+        incr count
+      }
+    }
+    $edges finish
+  }
+  return $count
+}
+foreach name $unannotated {
+  if {[string first / $name] < 0} {
+    set port [get_ports -quiet $name]
+    set pin [expr {$port eq "" ? "" : [sta::get_port_pin $port]}]
+  } else {
+    set pin [get_pins -quiet $name]
+  }
+  if {$pin eq ""} {
+    abort "report_parasitic_annotation names $name, which is not in the netlist"
+  }
+  if {[wire_loads $pin]} {
+    abort "parasitics: $name drives loads and is not annotated"
+  }
+}
+puts $table "source	unannotated	[llength $unannotated] drivers without loads"
+
+# Port budgets count from the clock edge in both models, not from the mean
+# register arrival: with the tiles as views the mean leaves out the tiles'
+# registers, which would shift every port budget by the tiles' own latency
+# and hide the models' difference.
+read_quietly $sdc [list read_sdc $sdc]
+set_propagated_clock [all_clocks]
+foreach clock {clk pclk} {
+  puts $table "mean\t$clock\t[ps [mean_clock_arrival $clock]] ps mean register arrival"
+}
+
+proc names {objects} {
+  lmap object $objects {get_full_name $object}
+}
+
+# the net inside a tile that carries a pin; only the instance name is a pattern
+proc inner_net {pin} {
+  set tile [get_full_name [get_cells -of_objects $pin]]
+  get_nets -quiet "[string map {[ \\[ ] \\]} $tile]/[get_property $pin name]"
+}
+
+# leaf loads that a boundary net reaches, through other tiles' netlists
+proc leaf_loads {net skip} {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_full_name $pin] eq $skip || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[get_property $pin is_hierarchical]} {
+      set inner [inner_net $pin]
+      if {$inner eq ""} {
+        abort "no net inside [get_full_name $pin]"
+      }
+      lappend loads {*}[leaf_loads $inner $skip]
+    } else {
+      lappend loads $pin
+    }
+  }
+  lappend loads {*}[get_ports -quiet -of_objects $net]
+  return $loads
+}
+
+# Every path through these pins crosses the boundary pin: an input's loads
+# inside the tile, or an output's loads outside it.
+proc probe_pins {pin direction} {
+  set name [get_full_name $pin]
+  if {$direction eq "output"} {
+    set outer [get_nets -quiet -of_objects $pin]
+    if {[llength $outer] != 1} {
+      abort "$name has [llength $outer] nets outside"
+    }
+    return [leaf_loads $outer $name]
+  }
+  if {$::model eq "view"} {
+    return [list $pin]
+  }
+  set inner [inner_net $pin]
+  if {$inner eq ""} {
+    abort "no net inside $name"
+  }
+  return [leaf_loads $inner $name]
+}
+
+proc timed {slack} {
+  return [expr {[string is double -strict $slack] && abs($slack) < 1e20}]
+}
+
+foreach {class class_mode direction patterns} $classes {
+  if {$class_mode ne $mode} {
+    continue
+  }
+  foreach check {setup hold} {
+    dict set class_worst $class $check {}
+  }
+  dict for {sector tile} $tiles {
+    set boundary {}
+    foreach pin [get_pins -of_objects $tile] {
+      set pin_name [get_property $pin name]
+      foreach pattern $patterns {
+        if {[string match $pattern $pin_name]} {
+          lappend boundary $pin
+          break
+        }
+      }
+    }
+    if {![llength $boundary]} {
+      abort "sector $sector has no $class pins"
+    }
+    set probes {}
+    foreach pin $boundary {
+      lappend probes {*}[probe_pins $pin $direction]
+    }
+    foreach {check property} {setup slack_max hold slack_min} {
+      set worst ""
+      set worst_pin ""
+      foreach probe $probes {
+        set slack [get_property $probe $property]
+        if {[timed $slack] && ($worst eq "" || $slack < $worst)} {
+          set worst $slack
+          set worst_pin $probe
+        }
+      }
+      if {$worst eq ""} {
+        puts $table "slack\t$class\t$sector\t$check\tnone\t[llength $boundary]"
+        continue
+      }
+      puts $table "slack\t$class\t$sector\t$check\t[ps $worst]\t[llength $boundary]\t[get_full_name $worst_pin]"
+      set previous [dict get $class_worst $class $check]
+      if {$previous eq "" || $worst < [lindex $previous 0]} {
+        dict set class_worst $class $check [list $worst $worst_pin $direction]
+      }
+    }
+  }
+}
+
+# the worst path of each class and check, for reading beside the other model
+dict for {class checks} $class_worst {
+  dict for {check worst} $checks {
+    if {$worst eq ""} {
+      continue
+    }
+    lassign $worst slack pin direction
+    set side [expr {$check eq "setup" ? "max" : "min"}]
+    # a view's input pin ends its paths
+    set through [expr {$model eq "view" && $direction eq "input" ? "-to" : "-through"}]
+    set channel [open $paths_file a]
+    puts $channel "$class $check at [get_full_name $pin]"
+    close $channel
+    report_checks $through $pin -path_delay $side -format full_clock_expanded -fields {slew cap} -digits 1 >> $paths_file
+  }
+}
+
+puts $table "end"
+close $table
+puts "ok    $model $corner $mode: [file tail $table_file]"
+exit 0
