@@ -286,6 +286,16 @@ top-handoff: $(TOP_HANDOFF)/tiv_top_ff.lib $(TOP_BUILD)/final.gds
 top-check-floorplan: $(TOP_BUILD)/placed.odb
 	DB=$(TOP_BUILD)/placed.odb openroad -exit -no_init -threads 1 scripts/check_top_floorplan.tcl
 
+# the hand-off views against the chip's monitor keep-out: the GDS with the tiles' own, the abstract's
+# openings and pins, the outline; MONITOR_FIT_ONLY names some items. No prerequisite, so that a
+# missing view fails the check instead of starting the flow.
+MONITOR_FIT_ONLY ?=
+
+.PHONY: check-monitor-fit
+check-monitor-fit:
+	$(PYTHON_EXE) scripts/check_monitor_fit.py check $(TOP_BUILD)/final.gds $(TOP_HANDOFF)/tiv_top.lef \
+		--def $(TOP_BUILD)/final.def $(if $(MONITOR_FIT_ONLY),--only $(MONITOR_FIT_ONLY))
+
 top-ci: $(TOP_BUILD)/synth.v
 	signoff run signoff/tiv_top.toml --early $(TOP_BUILD)/synth.v --out build/signoff/tiv_top.early
 
@@ -370,13 +380,23 @@ flat-timing:
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF) OUT=$(OUT) \
 		THREADS=$(THREADS) scripts/flat_timing.sh
 
+# each tile's registers, from its clock pin and its view's insertion delay, against the mean arrival at the
+# top's own registers, one session a corner; an empty TOLERANCE_PS keeps the script's 30 ps
+CLOCK_SKEW_OUT ?= $(OWN_BUILD)/clock_skew
+TOLERANCE_PS ?=
+
+.PHONY: clock-skew
+clock-skew:
+	TOP_DB=$(TOP_DB) TOP_SPEF=$(TOP_SPEF) TOP_VIEWS=$(TOP_VIEWS) OUT=$(CLOCK_SKEW_OUT) THREADS=$(THREADS) \
+		scripts/clock_skew.sh $(TOLERANCE_PS)
+
 # full sign-off: every level rebuilt to GDS, the command at each level, then the own checks.
 # The tile's flow comes first; then the tile's sign-off and own checks run beside the top's flow,
 # and the top's sign-off beside its own checks. Each step leaves a log and a status line, and a
 # step whose inputs failed still runs, so that it fails in its turn and is listed.
 SIGNOFF_LOGS := build/signoff/make
 TILE_SIGNOFF_STEPS := tile-signoff scan-sim reset-xsim check-slvt check-floorplan corridor-loading
-TOP_SIGNOFF_STEPS := top-signoff top-scan-sim top-check-slvt top-check-floorplan flat-timing
+TOP_SIGNOFF_STEPS := top-signoff top-scan-sim top-check-slvt top-check-floorplan flat-timing check-monitor-fit clock-skew
 SIGNOFF_STEPS := tile-flow $(TILE_SIGNOFF_STEPS) top-flow bump-sources $(TOP_SIGNOFF_STEPS)
 # the top's drc runs in windows, one job each: about three minutes a window over 394 windows
 TOP_SIGNOFF_JOBS := 12
@@ -417,5 +437,5 @@ so-bump-sources: so-top-flow
 so-top-signoff: so-bump-sources
 	$(call STEP_RUN,top-signoff,signoff run signoff/tiv_top.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/tiv_top.full)
 
-$(addprefix so-,top-scan-sim top-check-slvt top-check-floorplan flat-timing): so-top-flow
+$(addprefix so-,top-scan-sim top-check-slvt top-check-floorplan flat-timing check-monitor-fit clock-skew): so-top-flow
 	$(call STEP_RUN,$(@:so-%=%),$(MAKE) $(@:so-%=%) $(OWN_DBS))

@@ -100,3 +100,106 @@ reason = "the configuration registers are held while CTRL.ENABLE is 1, and the s
 scheme = "qualified"
 from = ["u_snapshot.snapshot"]
 reason = "the snapshot is held from the request until its acknowledge, and APB reads it only after the synchronized acknowledge"
+
+# own checks, each seen to fail on a planted input
+
+# fit around the monitor: a cell and an M3 shape in the keep-out, a pin off its edge,
+# each judged by the item that it breaks
+[[fault]]
+name = "monitor_fit_cell"
+build = "sh -c '$PYTHON_EXE scripts/check_monitor_fit.py plant cell build/tiv_top/final.gds build/tiv_top/final.gds'"
+command = "make check-monitor-fit MONITOR_FIT_ONLY=keepout_gds"
+says = "FAIL  keepout_gds: 1 cells inside"
+needs = ["build/tiv_top/final.gds"]
+
+[[fault]]
+name = "monitor_fit_m3"
+build = "sh -c '$PYTHON_EXE scripts/check_monitor_fit.py plant m3 build/tiv_top/final.gds build/tiv_top/final.gds'"
+command = "make check-monitor-fit MONITOR_FIT_ONLY=keepout_gds"
+says = "FAIL  keepout_gds: 1 M3 shapes inside"
+needs = ["build/tiv_top/final.gds"]
+
+[[fault]]
+name = "monitor_fit_pin"
+build = "sh -c '$PYTHON_EXE scripts/check_monitor_fit.py plant pin build/tiv_top/handoff/tiv_top.lef build/tiv_top/handoff/tiv_top.lef'"
+command = "make check-monitor-fit MONITOR_FIT_ONLY=pins_lef"
+says = "FAIL  pins_lef"
+needs = ["build/tiv_top/final.gds"]
+
+# top floorplan and keep-out: a placed cell moved to (119, 136) um, inside the keep-out
+[[fault]]
+name = "top_floorplan_keepout_cell"
+build = '''sh -c "printf '%s\n' 'read_db build/tiv_top/placed.odb' 'foreach inst [[ord::get_db_block] getInsts] {if {![[[set inst] getMaster] isBlock]} break}' '[set inst] setLocation 119000 136000' 'write_db build/tiv_top/placed.odb' | openroad -exit -no_init -threads 1"'''
+command = "openroad -exit -no_init -threads 1 scripts/check_top_floorplan.tcl"
+says = "FAIL keepout_cells"
+needs = ["build/tiv_top/placed.odb"]
+
+# tile floorplan and scan: the scan input of one flop disconnected in the stitched tile
+[[fault]]
+name = "tile_floorplan_chain"
+build = '''sh -c "printf '%s\n' 'read_db build/tiv_tile/stitch.odb' 'foreach inst [[ord::get_db_block] getInsts] {if {[string match SDFH* [[[set inst] getMaster] getName]]} break}' '[[set inst] findITerm SI] disconnect' 'write_db build/tiv_tile/stitch.odb' | openroad -exit -no_init -threads 1"'''
+command = "openroad -exit -no_init -threads 1 scripts/check_tile_floorplan.tcl"
+says = "MISS  chain"
+needs = ["build/tiv_tile/stitch.odb"]
+
+# scan shift in the tile: the first scan input of the final netlist left open
+[[fault]]
+name = "tile_scan_open"
+build = "sed -i -e '0,/[.]SI([^)]*)/s//.SI(fault_open)/' build/tiv_tile/final.v"
+command = "make scan-sim"
+says = "FAIL  chain"
+needs = ["build/tiv_tile/final.v"]
+
+# scan shift in the top: the scan enable of one scan flop disconnected in the final database
+[[fault]]
+name = "top_scan_enable_open"
+build = '''sh -c "printf '%s\n' 'read_db build/tiv_top/final.odb' 'foreach inst [[ord::get_db_block] getInsts] {if {[string match SDFH* [[[set inst] getMaster] getName]]} break}' '[[set inst] findITerm SE] disconnect' 'write_db build/tiv_top/final.odb' | openroad -exit -no_init -threads 1"'''
+command = "make top-scan-sim TOP_SCAN_DB=build/tiv_top/final.odb"
+says = "FAIL  chain"
+needs = ["build/tiv_top/final.odb"]
+
+# reset states: the output register of cand_valid without its reset
+[[fault]]
+name = "reset_cand_valid"
+build = "sed -i -e '/cand_valid <= 1.b0;/d' rtl/tiv_output_format.sv"
+command = "make reset-xsim"
+says = "FAIL  cand_valid known"
+
+# SLVT share: every RVT cell of the routed tile swapped to its SLVT twin
+[[fault]]
+name = "tile_slvt_share"
+build = '''sh -c "printf '%s\n' 'read_db build/tiv_tile/final.odb' 'foreach inst [[ord::get_db_block] getInsts] {set name [[[set inst] getMaster] getName]; if {[string match *_ASAP7_75t_R [set name]]} {[set inst] swapMaster [[ord::get_db] findMaster [string range [set name] 0 end-1]SL]}}' 'write_db build/tiv_tile/final.odb' | openroad -exit -no_init -threads 1"'''
+command = "make check-slvt DB=build/tiv_tile/final.odb"
+says = "FAIL  SLVT share"
+needs = ["build/tiv_tile/final.odb"]
+
+# corridor loading: the routed tile without its M6 corridor obstructions
+[[fault]]
+name = "tile_corridors_missing"
+build = '''sh -c "printf '%s\n' 'read_db build/tiv_tile/final.odb' 'foreach obstruction [[ord::get_db_block] getObstructions] {odb::dbObstruction_destroy [set obstruction]}' 'write_db build/tiv_tile/final.odb' | openroad -exit -no_init -threads 1"'''
+command = "make corridor-loading"
+says = "FAIL  tiv_tile has no M6 corridors"
+needs = ["build/tiv_tile/final.odb"]
+
+# Flat timing: the parasitics of the first net of the tile's SPEF removed. The clean
+# layout still fails flat timing on setup and hold (record r11), so this is judged
+# only at release, when flat timing must pass.
+[[fault]]
+name = "flat_timing_tile_net_unannotated"
+build = "sed -i -e '0,/^[*]END/{/^[*]D_NET/,/^[*]END/d}' build/tiv_tile/views/tiv_tile.spef"
+command = "make flat-timing"
+says = "FAIL  parasitics"
+needs = ["build/tiv_top/final.v", "build/tiv_top/final.spef", "build/tiv_tile/final.v", "build/tiv_tile/views/tiv_tile.spef"]
+release = true
+
+
+# clock skew of the tiles: the clock pin of the first tile disconnected in the final database, with the
+# top re-extracted so that its parasitics match. The clean layout still has tiles outside the 30 ps limit
+# at SS and FF (record r11), so this is judged only at release, when the check must pass.
+[[fault]]
+name = "clock_skew_tile_pin_open"
+build = '''sh -c "printf '%s\n' 'read_db build/tiv_top/final.odb' 'foreach inst [[ord::get_db_block] getInsts] {if {[[[set inst] getMaster] getName] eq {tiv_tile}} break}' '[[set inst] findITerm clk] disconnect' 'write_db build/tiv_top/final.odb' 'define_process_corner -ext_model_index 0 X' 'extract_parasitics -ext_model_file [set ::env(FLOW_HOME)]/platforms/asap7/rcx_patterns.rules' 'write_spef build/tiv_top/final.spef' | openroad -exit -no_init -threads 1"'''
+command = "make clock-skew"
+says = "u_tile/clk: pin unconnected"
+needs = ["build/tiv_top/final.odb", "build/tiv_top/final.spef", "build/tiv_top/views/tiv_tile_ss.lib", "build/tiv_top/views/tiv_tile_ff.lib"]
+release = true
