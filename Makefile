@@ -380,6 +380,14 @@ flat-timing:
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF) OUT=$(OUT) \
 		THREADS=$(THREADS) scripts/flat_timing.sh
 
+# every boundary path class of the tile timed with its views and flat, at SS and FF
+VIEW_ACCURACY_OUT ?= $(OWN_BUILD)/view_accuracy
+
+.PHONY: view-accuracy
+view-accuracy:
+	TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF) \
+		VIEWS=$(TOP_VIEWS) OUT=$(VIEW_ACCURACY_OUT) scripts/view_accuracy.sh
+
 # each tile's registers, from its clock pin and its view's insertion delay, against the mean arrival at the
 # top's own registers, one session a corner; an empty TOLERANCE_PS keeps the script's 30 ps
 CLOCK_SKEW_OUT ?= $(OWN_BUILD)/clock_skew
@@ -396,7 +404,7 @@ clock-skew:
 # step whose inputs failed still runs, so that it fails in its turn and is listed.
 SIGNOFF_LOGS := build/signoff/make
 TILE_SIGNOFF_STEPS := tile-signoff scan-sim reset-xsim check-slvt check-floorplan corridor-loading
-TOP_SIGNOFF_STEPS := top-signoff top-scan-sim top-check-slvt top-check-floorplan flat-timing check-monitor-fit clock-skew
+TOP_SIGNOFF_STEPS := top-signoff top-scan-sim top-check-slvt top-check-floorplan flat-timing check-monitor-fit clock-skew view-accuracy
 SIGNOFF_STEPS := tile-flow $(TILE_SIGNOFF_STEPS) top-flow bump-sources $(TOP_SIGNOFF_STEPS)
 # the top's drc runs in windows, one job each: about three minutes a window over 394 windows
 TOP_SIGNOFF_JOBS := 12
@@ -437,5 +445,5 @@ so-bump-sources: so-top-flow
 so-top-signoff: so-bump-sources
 	$(call STEP_RUN,top-signoff,signoff run signoff/tiv_top.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/tiv_top.full)
 
-$(addprefix so-,top-scan-sim top-check-slvt top-check-floorplan flat-timing check-monitor-fit clock-skew): so-top-flow
+$(addprefix so-,top-scan-sim top-check-slvt top-check-floorplan flat-timing check-monitor-fit clock-skew view-accuracy): so-top-flow
 	$(call STEP_RUN,$(@:so-%=%),$(MAKE) $(@:so-%=%) $(OWN_DBS))
