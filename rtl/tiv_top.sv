@@ -148,6 +148,11 @@ module tiv_top
   // scan chains are stitched after placement
   assign scan_out = '0;
 
+  // the tiles' chains end at the top's ports only while scan_en is 1, so that the scan outputs are 0 in operation
+  logic [SECTORS*8-1:0] tile_chain_out;
+
+  assign tile_scan_out = tile_chain_out & {SECTORS*8{scan_en}};
+
   // control
   tiv_apb_regs #(
     .COUNTERS (COUNTERS)
@@ -308,7 +313,7 @@ module tiv_top
       .test_mode       (test_mode),
       .scan_en         (scan_en),
       .scan_in         (tile_scan_in[8*sector +: 8]),
-      .scan_out        (tile_scan_out[8*sector +: 8]),
+      .scan_out        (tile_chain_out[8*sector +: 8]),
       .cand_valid      (tile_valid[sector]),
       .cand_present    (tile_present[sector]),
       .cand_vetoed     (tile_vetoed[sector]),

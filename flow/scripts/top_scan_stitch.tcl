@@ -162,12 +162,12 @@ dict for {domain flops} $domains {
 
 # The specification keeps every scan output at 0 in operation, but after
 # stitching a chain's output carries its last flop. Each scan output of the
-# top's chains and of the tiles' chains is therefore gated with scan_en ahead
-# of its port buffer, so that it is constant while scan_en is 0.
+# top's own chains is therefore gated with scan_en ahead of its port buffer,
+# so that it is constant while scan_en is 0. The RTL gates the tiles' chains.
 set gate_master [[ord::get_db] findMaster $scan_output_gate]
 set gated 0
 foreach port [$block getBTerms] {
-  if {![regexp {^(tile_)?scan_out\[\d+\]$} [$port getName]]} continue
+  if {![regexp {^scan_out\[\d+\]$} [$port getName]]} continue
   set buffer [net_driver [$port getNet]]
   if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
     utl::error FLW 119 "[$port getName] is not driven by a port buffer"
@@ -185,9 +185,8 @@ foreach port [$block getBTerms] {
   [$buffer findITerm A] connect $gated_net
   incr gated
 }
-set tiles [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $tile_master]]
-if {$gated != $scan_chains + 8 * $tiles} {
-  utl::error FLW 120 "$gated scan outputs gated, [expr {$scan_chains + 8 * $tiles}] expected"
+if {$gated != $scan_chains} {
+  utl::error FLW 120 "$gated scan outputs gated, $scan_chains expected"
 }
 lappend report "$gated scan outputs gated with scan_en"
 
