@@ -267,8 +267,9 @@ $(TOP_BUILD)/final.gds: $(call src,$(TOP_BUILD)/final.def $(TOP_LAYOUT_TECH) $(T
 	klayout -zz -rd gds=$@ -rd top=tiv_top -rd log=$(TOP_BUILD)/logs/gds.log -r flow/scripts/check_gds.py \
 		2>&1 | tee $(TOP_BUILD)/logs/gds_check.log
 
-$(TOP_BUILD)/top.png: $(call src,$(TOP_BUILD)/final.gds flow/scripts/picture.py)
-	klayout -zz -rd gds=$< -rd png=$@ -rd size=1000x870 -r flow/scripts/picture.py
+# the floorplan as built: tiles, the top's logic cells and the keep-out
+$(TOP_BUILD)/top.png: $(call src,$(TOP_BUILD)/final.gds flow/scripts/top_picture.py)
+	klayout -zz -rd gds=$< -rd png=$@ -rd size=600x516 -r flow/scripts/top_picture.py
 
 # hand-off views of the top: abstract, Liberty of each corner in a session of its own, netlist, SPEF, GDS and SDC
 TOP_HANDOFF := $(TOP_BUILD)/handoff
