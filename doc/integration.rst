@@ -41,7 +41,7 @@ The keep-out is a square of the tile's area, centred a quarter of the block widt
 
 The square holds no cells, no standard-cell rows and no shapes on M1 to M5, and the block's rows stop 2 um outside it. Wires of the block on M6 and M7 and the M8 and M9 mesh cross it, so the monitor must be wired on M5 and below and be reached through the square.
 
-The abstract must leave M1 to M5 open exactly over the square and obstruct them everywhere else. The abstract of r11 does not yet: it obstructs every layer over the whole block, except a strip of 0.139 um along the north edge, where its obstructions end at y = 409.721 um. Until the abstract is rebuilt, the chip floorplan must cut the opening from the coordinates above. ``make check-monitor-fit`` checks the GDS and the abstract against the square, the pins and the outline.
+The abstract must leave M1 to M5 open exactly over the square and obstruct them everywhere else. The hand-off step writes it so: every layer below M6 is obstructed over the die less the square, and M6 to M9 over the whole die. ``make check-monitor-fit`` checks the GDS and the abstract against the square, the pins and the outline.
 
 Pins
 ----
@@ -323,7 +323,7 @@ In shift every scan flop takes its chain input and every clock gate is open. Cap
      - 412 each
      - true
 
-The lengths and polarities are those of the shift simulation on the routed databases of r11. Each scan output port, ``scan_out`` and ``tile_scan_out``, is the AND of its chain's last flop with ``scan_en``, inserted when the chains are stitched. It follows the chain in shift, with the polarity above, and is 0 in operation. The layout of r11 predates this gate, so its scan outputs follow the last flop in operation too.
+The lengths and polarities are those of the shift simulation on the routed databases of r11. Each scan output port, ``scan_out`` and ``tile_scan_out``, is the AND of its chain's last flop with ``scan_en``: the RTL gates the tiles' chains, and stitching gates the top's own. It follows the chain in shift, with the polarity above, and is 0 in operation. The layout of r11 predates this gate, so its scan outputs follow the last flop in operation too.
 
 Hand-off files
 --------------

@@ -236,3 +236,23 @@ Each row is a run that decided something. Setup and hold are the worst slack at 
      - 0
      - 1
      -
+   * - r13
+     - bbf7dfd, views of e3a7dd5
+     - top from synthesis, link registers, gated scan outputs, derated tile views
+     - global route, repaired
+     - -10.3 ps
+     - -52.5 ps
+     - -22.7 ps (FF)
+     - 0
+     -
+     -
+   * - r13
+     - bbf7dfd, views of e3a7dd5
+     - top, detailed route, figures with the flow's own extraction
+     - routed
+     - -44.4 ps
+     - -878.5 ps
+     - -40.2 ps (FF), -39.7 ps (SS)
+     - 0
+     - 1
+     -

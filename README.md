@@ -2,13 +2,9 @@
 
 Sotol-TIV finds isolated tau candidates among the tracks of each bunch crossing in a Level-1 trigger ASIC and sends the twelve best to the global trigger. Each of sixteen phi-sector tiles (`tiv_tile`) sorts up to 16 tracks by z0, picks its two highest-pT seeds, sums the track pT in a signal cone and an isolation annulus inside the seed's z0 window, and vetoes seeds whose isolation exceeds a linear threshold. The top (`tiv_top`) holds the tiles, the APB3 registers, the crossing sequencer, 48-bit status counters and the ranking of the survivors. It takes one crossing every 25 cycles at 1.002 GHz on ASAP7 and is hardened as two levels: the tile once, placed sixteen times, and the top around it.
 
-![Routed tile, M3 to M6](doc/images/tiv_tile.png)
+![Floorplan of the routed top](doc/images/tiv_top.png)
 
-The routed two-seed tile, 61.56 x 123.12 um, with M3 (blue), M4 (green), M5 (red) and M6 (yellow); the horizontal M6 strap pairs bound the corridors that the top uses for its link buses. The picture is made by `flow/scripts/picture.py` (`make picture`) from `build/tiv_tile/final.gds`.
-
-![Routed top, M3 to M6](doc/images/tiv_top.png)
-
-The routed top of record r11 (`make signoff` from a clean checkout of commit 6677cc9), 476.71 x 409.86 um, with the sixteen tiles' own GDS in three bands, the keep-out (black, west of the die's centre) and the control strip along the south edge, in the same colours; made by `make top-picture` from `build/tiv_top/final.gds`.
+The routed top of record r11 as built, 476.71 x 409.86 um: the sixteen tiles (blue) in three bands, the top's logic cells (orange) in the channels, the south strip and the east strip, and the keep-out (red outline), which holds no cell. Drawn by `make top-picture` (`flow/scripts/top_picture.py`) from `build/tiv_top/final.gds`. The layout of r13 has not reached its GDS.
 
 ## Targets
 
@@ -28,29 +24,31 @@ Figures come from the runs named in the last column, recorded in `runs/`. The ti
 | tile routing layers | M1 to M6 | M2 to M6 signals, M6 supply pins | | r04 |
 | top aspect ratio, channels | <= 1.2, <= 10 um | | 476.71 x 409.86 um, 1.163, channels at most 9.72 um with the tiles on the routing tracks | r09 |
 | keep-out | no cells, rows or M1 to M5 shapes | | floorplan check passes | r09 |
-| latency | <= 60 cycles | | 45 cycles | testbench in CI |
+| latency | <= 60 cycles | | 46 cycles, with the link registers | testbench in CI |
 | crossing interval | one crossing per 25 cycles | | 25 cycles | testbench in CI |
 
 ## Status
 
-RTL freeze is declared at commit 3b02361: after it, an RTL change needs a reason from a report, a review or a failing test. The figures come from `make signoff` on a clean checkout of commit 6677cc9 (record r11), which rebuilt both levels from the RTL, ran `signoff run` at each and the own checks in 3 hours 35 minutes; the tile's rebuilt GDS is byte for byte that of r10. Figures from other runs name them.
+RTL freeze was declared at commit 3b02361. Since then the RTL has changed where reports called for it: the link registers and band copies of the configuration (flat timing of r11, record r13) and the gating of the tiles' scan outputs (the tile's gate-level simulation, r13). The top's figures in the targets table are still those of its last sign-off, `make signoff` on a clean checkout of commit 6677cc9 (record r11). The top of the current RTL (record r13) is routed but not signed off.
 
 Closed:
-- The tile is signed off: `signoff run signoff/tiv_tile.toml` ended with SIGNOFF PASS in `make signoff` (27 passed; setup +14.4 ps, hold +8.3 ps at FF, IR 0.28%, drc and LVS pass, coverage 100%), and its record check found all 16 figures of `runs/signoff.csv` again.
-- `make signoff` rebuilds every level from a clean checkout and runs the command at both levels and every own check (12 of its 14 steps pass; the two that fail are the top's sign-off and flat timing, on the misses below). Its steps and times are in r11.
-- The top is routed to GDS: 0 detailed-route violations after 8 passes, the GDS holds the tiles' own GDS, the hand-off views (`make top-handoff`: abstract, Liberty at SS and FF each from a session of its own, netlist, SPEF, GDS, SDC) are built from it, and 26 checks pass in the top's sign-off, LVS, grid, IR drop with the bumps as sources (R15), crossings, structure, equivalence, gate-level simulation, bench, coverage, mutants, macros, routing, power and sdc among them. drc ran to its end for the first time: no marker in a rule that it judges on the 394 windows it drew, and it failed only on its pending row. With that row removed, the run with `--record` on the same layout (commit 4f858e5) ended with SIGNOFF OPEN tiv_top: 26 passed, drc among them; open: slack, clocks, electrical, each in `signoff/pending`. Its figures are in `runs/signoff.csv`.
-- The RTL changes that the top's runs called for (r09, r10): a registered copy of the core reset for each tile and each block of the top, placed at the middle of its loads, and the transport's flags reset by the copy of their sector's tile.
-- Flat timing across the hierarchy (`make flat-timing`, both netlists and the SPEF of each tile instance) runs at SS and FF in both modes; the accumulate loop meets setup in all sixteen instances (+78.5 ps at SS). It was seen to fail on an empty SPEF.
-- The own checks of scan shift (8 tile chains and 4 top chains on the routed databases), reset states, SLVT share (12.72% tile, 12.04% top), both floorplans and the tile's corridor loading pass.
+- The tile is signed off on the current RTL: `signoff run signoff/tiv_tile.toml --record` ended with SIGNOFF PASS tiv_tile, 27 passed (setup +14.4 ps, hold +8.3 ps at FF, drc and LVS pass, gate-level simulation 18 of 18), at commit 3f5b02e, and its figures are in `runs/signoff.csv`. The tile's layout is r11's.
+- Links and configuration (r13): every link word and valid bit is registered once in the top, in the channel nearest the middle of its run, and the configuration once near each band. The latency is 46 cycles. On the routed top with the flow's extraction the links into the tiles meet setup by 173.0 ps and the configuration by 45.6 ps, where r11's sign-off read -24.1 ps on the configuration and flat timing -78.3 ps on the links.
+- Scan ports match the specification: every scan output is 0 in operation (the tiles' chains gated in the RTL, the top's own at stitching), and the scan inputs are a false path in operation, which the testbench checks with random scan inputs in every run.
+- The top's abstract opens M1 to M5 exactly over the keep-out, and the own check of the fit around the monitor (`make check-monitor-fit`) passes every item on r11's layout. It was seen to fail with a cell and an M3 box in the keep-out and with a pin off its edge.
+- Each own check has a `[[fault]]` entry in `signoff/tiv_top.toml` with the bad input that makes it fail.
+- The top's routed databases: r13 routed with 1 violation left, an M2 wire against the keep-out's routing obstruction (no drawn shape).
 
-Open (listed in `signoff/pending` with their figures):
-- Setup at SS in operation: -43.8 ps in the top's sign-off (10 endpoints: the scan output of sector 10 against its 300 ps budget in operation, and the configuration into sector 15 at -24.1 ps), and -92.7 ps in flat timing, where the link paths of sectors 4 and 9 (R13) read -61.1 and -78.3 ps. Both trees start at the clock pin and share nothing after it, so the 5% derates act on about 600 ps of latency on each side.
-- Hold: -43.1 ps at FF on link words into sector 10 (336 endpoints) and -27.1 ps at SS on tile scan inputs, on the routed database; flat timing reads -29.2 ps at FF, with the links of sectors 10 and 11 (R8). The final views of `make signoff` are still taken from the routed database (the default of `TOP_FINAL_INPUT`). The ECO round's failure in r10 is explained: extraction in the ECO's own session dropped the router's patches, and its router then read 1.7 million markers; the round now reads parasitics from an extraction session of its own. On the routed top of r11 it has now run to its end (r12): setup -3.8 ps, hold +1.4 ps at FF with its own extraction, but its router stopped at 1,110 violations, 808 of them near the south-west corner of sector 10, where the hold buffers of that tile's link words were legalized into the west margin that the north band's links run through. The cause is the tiles' clock tree, equalized at SS only: sector 10 is the latest tile at FF. The ECO's layout is not used, and it was not signed off.
-- Clocks: 3 port registers up to 58.3 ps after the mean arrival (limit 50 ps), and 224 clock pins up to 175 ps of slew at TT (limit 60 ps), where a net of the registers' tree ran 187 um on M2 and M3: the global router keeps a clock net that reaches a register to the signal layers, and the tree builder had left a register on five nets of its fifth level. The register-tree stage now moves those registers to leaf buffers; routed again from r11's placement, the worst clock slew at TT fell from 175.4 to 80.1 ps in an own probe, with 208 pins still over 60 ps behind the candidate store's clock gates, and that layout was not signed off (r12). Electrical: 19 pins over 0.32 ns of slew at SS (worst 0.360 ns); the top's ECO round now repairs slew first, which left 2 of them in a probe before routing (r12).
+Open:
+- The top is not signed off on the current RTL. With the flow's own extraction the routed top of r13 reads setup -44.4 ps at SS (the port valid bits into the status counters, across the die), hold -39.7 ps at SS and -40.2 ps at FF (link words into the tiles, after the two trees fell 58 ps apart at SS once routed), and 26 pins over the slew limit. The ECO round balances the trees' roots again with the extracted wires and repairs hold and slew. On r13 it inserted 1,541 hold buffers, and its router read 18,438 and then 5,580 violations in its first two passes when this commit was made. The last sign-off (r11) is in `signoff/pending`.
+- Clock structure: the two trees share nothing after the clock pin, and the tiles' tree holds at SS only (at FF the tiles lie from -44.5 to +25.2 ps of the top's mean after the ECO's balancing). The own check `make clock-skew` fails on r11 at both corners.
+- Accuracy of the tile's views: hold is now within 10 ps of flat timing in every boundary class, and setup is still 11.5 to 30.9 ps optimistic in six classes (`make view-accuracy` fails), because the views' checks do not follow the slew at the tile pins.
+- Flat timing and the view comparison have not run on r13, which has no final netlist yet.
+- Carried over: the link word registers are not clock gated (review item L5); the word counters take the valid bits at the ports (L2); the scan stitching and the library loading of the two levels are still two copies each, as are the verdict procedures of the own timing checks (flat timing, clock skew, view accuracy); the stage report counts fill and decap cells as logic; the don't-use cells that the flow uses have no reason in the settings; the cone-sum mutants are argued unobservable and stay listed.
 
 ## Running
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's self-check, the testbench and mutants at both levels through `signoff run --only lock,design,bench,coverage,mutants`, the tile flow through global placement with its floorplan check and `signoff run --early`, and the top's synthesis with `signoff run --early` on the views of the placed tile. It ends with a line `N passed, N failed`, and took 9.8 minutes on this machine at commit b7f4e99 (5 passed).
+The test command is `make ci`, which `.ci/run` calls. It runs the model's self-check, the testbench and mutants at both levels through `signoff run --only lock,design,bench,coverage,mutants`, the tile flow through global placement with its floorplan check and `signoff run --early`, and the top's synthesis with `signoff run --early` on the views of the placed tile. It ends with a line `N passed, N failed`, and took 14.2 minutes on this machine at commit 803004e (5 passed), beside a detailed route on 12 threads.
 
 A stage is redone when the content of a source that it reads changes, not its date: each source has a checksum under `build/stamps`, rewritten only when the sum changes, so that a fresh checkout over a kept `build/` starts no stage again. Outputs under `build/`, the kit and the flow are taken by date. `make -n` lists every stage, since it cannot tell an unchanged checksum.
 
@@ -64,6 +62,7 @@ A stage is redone when the content of a source that it reads changes, not its da
 | `make corridor-loading`, `make flat-timing` | the tile's setup with loaded corridors; flat timing of the top at SS and FF in both modes |
 | `make check-floorplan`, `make top-check-floorplan` | the floorplan and scan targets of each level |
 | `make scan-sim`, `make top-scan-sim`, `make reset-xsim`, `make check-slvt`, `make top-check-slvt` | the own checks of scan shift, reset states and SLVT share |
+| `make check-monitor-fit`, `make clock-skew`, `make view-accuracy` | the fit of the top's GDS and abstract around the monitor, the tiles' registers against the top's mean clock arrival at SS and FF, and the tile's views against flat timing on every boundary class |
 | `python3 tests/gen_cases.py` | regenerates the cases in `tests/cases` from the model |
 
 ## Tools
