@@ -256,3 +256,13 @@ Each row is a run that decided something. Setup and hold are the worst slack at 
      - 0
      - 1
      -
+   * - r13
+     - bbf7dfd, views of e3a7dd5
+     - top, ECO stage on the routed top of r13
+     - ECO routed, 5,580 violations left
+     - -91.8 ps
+     - -2,553.8 ps
+     - -23.5 ps (FF)
+     -
+     - 5,580
+     -

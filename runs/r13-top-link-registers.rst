@@ -125,7 +125,15 @@ The links and the configuration, which failed in r11, now meet setup with margin
 The ECO
 -------
 
-The ECO round on this database (``make top-eco``, 12 threads) balanced the roots as above, inserted 1,539 hold buffers for 842 endpoints and 2 for the rest, moved 648 new cells off the tiles into the channels, and left 1,879 cells new, resized or moved and 3,576 nets to route again. The router stopped once on a pin without an access point (DRT-1231 on ``u_transport.z0[39]``'s SE pin), which the round routed again. Its first pass then read 18,438 violations, against 5,541 in r12.
+The ECO round on this database (``make top-eco``, 12 threads) balanced the roots as above, inserted 1,539 hold buffers for 842 endpoints and 2 for the rest, moved 648 new cells off the tiles into the channels, and left 1,879 cells new, resized or moved and 3,576 nets to route again. The router stopped once on a pin without an access point (DRT-1231 on ``u_transport.z0[39]``'s SE pin), which the round routed again. Its first pass then read 18,438 violations, against 5,541 in r12, the second 5,580, and every later pass to the 64th the same 5,580: the router stalled. The stage took 4,115 s and wrote ``eco.odb`` with the warning::
+
+    [WARNING FLW-0108] the ECO left 5580 routing violations, see build/top_link/reports/eco_drc.rpt
+    eco: setup SS: WNS -91.8 ps, TNS -2553.8 ps
+    eco: hold SS: WNS -24.5 ps
+    eco: hold FF: WNS -23.5 ps, TNS -2175.4 ps
+    eco: worst slack to limits: slew -119.1 ps
+
+Of the 5,580 markers, 4,057 are shorts and 892 end-of-line keep-outs, 1,798 on M6. They gather over the bands' first tiles and beside them (x below 80 um, y 80 to 320 um: 1,831 markers). The hold buffers of those tiles' link pins, which face the west margin that the round now blocks, were legalized on the tile and then moved to the channel east of it, so each such net crosses the first tile's M6 corridors twice, where the corridors already carry every link of the band. Timing with the round's own extraction is worse than before it (setup -91.8 against -44.4 ps), which was not traced. The ECO's layout is not used.
 
 Not checked
 -----------
@@ -137,4 +145,4 @@ Next
 
 - Count the valid bits after the link registers, with a delayed copy of the window, so that no port path crosses the die.
 - A tiles' tree that holds at both corners, by matched stages and wire lengths from a trunk shared with the registers' tree, and the trees balanced with clock wires estimated as they route.
-- Find why the ECO's first pass read 18,438 violations against 5,541 in r12, from its marker report, before the ECO runs again.
+- Give the hold buffers of the first tiles' link pins room below those tiles, where their link registers stand, instead of the channel east of them, and repair that hold before routing, so that the ECO has few buffers to place; trace why setup fell to -91.8 ps in the ECO.

@@ -40,7 +40,7 @@ Closed:
 - The top's routed databases: r13 routed with 1 violation left, an M2 wire against the keep-out's routing obstruction (no drawn shape).
 
 Open:
-- The top is not signed off on the current RTL. With the flow's own extraction the routed top of r13 reads setup -44.4 ps at SS (the port valid bits into the status counters, across the die), hold -39.7 ps at SS and -40.2 ps at FF (link words into the tiles, after the two trees fell 58 ps apart at SS once routed), and 26 pins over the slew limit. The ECO round balances the trees' roots again with the extracted wires and repairs hold and slew. On r13 it inserted 1,541 hold buffers, and its router read 18,438 and then 5,580 violations in its first two passes when this commit was made. The last sign-off (r11) is in `signoff/pending`.
+- The top is not signed off on the current RTL. With the flow's own extraction the routed top of r13 reads setup -44.4 ps at SS (the port valid bits into the status counters, across the die), hold -39.7 ps at SS and -40.2 ps at FF (link words into the tiles, after the two trees fell 58 ps apart at SS once routed), and 26 pins over the slew limit. The ECO round balances the trees' roots again with the extracted wires and repairs hold and slew. On r13 it inserted 1,541 hold buffers, and its router stalled at 5,580 violations, most of them over and beside the bands' first tiles, where hold buffers of those tiles' link pins, kept out of the west margin, were moved to the channel east of each tile and their nets cross its M6 corridors twice; setup with its extraction fell to -91.8 ps, hold was -23.5 ps at FF. Its layout is not used (r13). The last sign-off (r11) is in `signoff/pending`.
 - Clock structure: the two trees share nothing after the clock pin, and the tiles' tree holds at SS only (at FF the tiles lie from -44.5 to +25.2 ps of the top's mean after the ECO's balancing). The own check `make clock-skew` fails on r11 at both corners.
 - Accuracy of the tile's views: hold is now within 10 ps of flat timing in every boundary class, and setup is still 11.5 to 30.9 ps optimistic in six classes (`make view-accuracy` fails), because the views' checks do not follow the slew at the tile pins.
 - Flat timing and the view comparison have not run on r13, which has no final netlist yet.
