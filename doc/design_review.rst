@@ -164,7 +164,7 @@ Flat timing of the routed top read the sector 4 and 9 links at -61.1 and -78.3 p
    * - L2
      - The word counters could take the valid bits after the link registers, a cycle late, and then count words of the last reset cycle or of slot 7 wrongly.
      - moderate
-     - The counters keep the valid bits and the window at the ports, as before, which the plan now states. Their port registers were already timed against the 450 ps budget.
+     - First the counters kept the valid bits and the window at the ports. Routed, that port path missed setup by 44.4 ps with the flow's extraction (``trk_valid[30]`` into ``u_status_counters.link_valid[30]``, record r13), since it crosses from the north end of the west edge to the south strip. The counters now take the valid bits from the link registers, which sample the ports in the same cycle as the counters' port registers did, keep their own registered window beside them, and mask the first cycle after a reset with a register that leaves reset with them, where the link registers, which have no reset, still hold the last reset cycle's valid bits. The counts are the same in every cycle.
      - ``test=sequence``, ``test=reset_core`` (exact counter reads)
    * - L3
      - A link register of sector 4 or 9 stands in the channel east of the keep-out, 213 um from its tile pins, more than half its run.

@@ -147,7 +147,7 @@ The track buffer is the stage that is busy longest, from its first write in cycl
 Top pipeline and latency
 ------------------------
 
-The top registers every link word and valid bit once on its way to its tile, together with a copy of the window for each sector, because a link arrives 450 ps into the cycle and the farthest tiles lie up to 420 um from the west pins. The configuration is registered once more near each band, in the cycle after the shadow loads and in every cycle of the core reset, so that it reaches the farthest tile of the band in a full cycle and the tiles see the shadow's reset values. The first window of a run reaches the tile pins more than 20 cycles after the shadow loads. The status counters take the valid bits and the window at the ports, as before, so their counts do not move with the link registers. The top registers the sixteen candidate buses twice on their way to the ranking logic, because the farthest tiles lie more than a cycle of wire away, and writes every slot into a candidate store indexed by sector and seed rank. The ranking keeps a sorted list of twelve 25-bit keys {survivor, SIG, ~sector, ~rank}, which are unique and sort in output order, and inserts four keys a cycle. A sorting network on all 16 x ``SEEDS`` keys, as first planned, would have cost about 20,000 cells, as much as all other top logic together, while the list costs about 5,000. The output formatter fetches eta, phi and z0 of the two words of each output cycle from the store by the sector and rank that each key carries.
+The top registers every link word and valid bit once on its way to its tile, together with a copy of the window for each sector, because a link arrives 450 ps into the cycle and the farthest tiles lie up to 420 um from the west pins. The configuration is registered once more near each band, in the cycle after the shadow loads and in every cycle of the core reset, so that it reaches the farthest tile of the band in a full cycle and the tiles see the shadow's reset values. The first window of a run reaches the tile pins more than 20 cycles after the shadow loads. The status counters take the valid bits from the link registers and register the window themselves, so that both stay one cycle after the ports, as the counters' own port registers had them; a register that leaves reset with the counters masks the first cycle after a reset, in which the link registers, which have no reset, still hold the valid bits of the last reset cycle. The counts are the same in every cycle, and no port path crosses the die to the counters. The top registers the sixteen candidate buses twice on their way to the ranking logic, because the farthest tiles lie more than a cycle of wire away, and writes every slot into a candidate store indexed by sector and seed rank. The ranking keeps a sorted list of twelve 25-bit keys {survivor, SIG, ~sector, ~rank}, which are unique and sort in output order, and inserts four keys a cycle. A sorting network on all 16 x ``SEEDS`` keys, as first planned, would have cost about 20,000 cells, as much as all other top logic together, while the list costs about 5,000. The output formatter fetches eta, phi and z0 of the two words of each output cycle from the store by the sector and rank that each key carries.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +290,7 @@ The top's budgets are the specification's: 450 ps of input delay on ``trk_*`` fr
 
 The top builds its clock tree to the tiles' internal registers with the insertion delay of the tile's Liberty view, so that both levels share one mean clock arrival, and the paths from the link registers into the tiles' input registers see the same clock at both ends.
 
-The clock enters on the south edge at x = 119 um and feeds two trees. The top's own registers get theirs from the tree builder, with the tiles' clock pins disconnected. The tiles' tree is drawn by the flow from the floorplan, because the tree builder took only 2 of the 16 tile clock pins as sinks. A spine runs in the south strip under the south band, a trunk climbs the column channel nearest the tiles' mean clock pin (x = 238.3 um), and a spine runs in the channel under each further band. SLVT repeaters stand at most 80 um apart on these runs, and each tile has a leaf buffer just below its clock pin. Delay cells ahead of the early leaves bring every tile pin within 10 ps of the latest at SS. Delay cells ahead of whichever root is early then bring the tiles' registers, counted with the insertion delay of the tile's Liberty view, within 8 ps of the mean arrival at the top's registers at SS.
+The clock enters on the south edge at x = 119 um and feeds two trees. The top's own registers get theirs from the tree builder, with the tiles' clock pins disconnected. The tiles' tree is drawn by the flow from the floorplan, because the tree builder took only 2 of the 16 tile clock pins as sinks. A spine runs in the south strip under the south band, a trunk climbs the column channel nearest the tiles' mean clock pin (x = 238.3 um), and a spine runs in the channel under each further band. SLVT repeaters stand at most 80 um apart on these runs, and each tile has a leaf buffer just below its clock pin. A tile pin that lies more than 50 ps ahead of the latest at SS gets further stages of the same repeater ahead of its leaf, alternately at the leaf and up to 80 um along the channel, so that the padding is repeater and wire in the proportion of the tree and follows it at every corner. Delay cells then bring every tile pin within 10 ps of the latest at SS. Delay cells ahead of whichever root is early then bring the tiles' registers, counted with the insertion delay of the tile's Liberty view, within 8 ps of the mean arrival at the top's registers at SS.
 
 Top floorplan
 -------------

@@ -7,7 +7,7 @@ module tiv_status_counters
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic                                  test_enable,
-  input  logic [SECTORS*LINKS-1:0]              trk_valid,
+  input  logic [SECTORS*LINKS-1:0]              link_valid,
   input  logic                                  trk_window,
   input  logic                                  crossing_start,
   input  logic                                  sequence_error,
@@ -19,7 +19,7 @@ module tiv_status_counters
 
   localparam int HALF_LINKS = SECTORS * LINKS / 2;
 
-  logic [SECTORS*LINKS-1:0] link_valid;
+  logic running;
   logic window;
   logic [SECTORS*LINKS-1:0] accepted;
   logic [SECTORS*LINKS-1:0] dropped;
@@ -34,19 +34,24 @@ module tiv_status_counters
   logic [4:0] seeds_found;
   logic [4:0] seeds_vetoed;
 
-  // link qualifiers, registered at the pins beside the window they were sent with
+  // The valid bits come from the link registers, one cycle after the ports
+  // and without a reset, so the window is registered here to stay beside
+  // them. In the first cycle after a reset the link registers still hold the
+  // valid bits of the last reset cycle: running is 0 there and masks them, as
+  // a reset register of the valid bits would.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      link_valid <= '0;
+      running <= 1'b0;
       window <= 1'b0;
     end else begin
-      link_valid <= trk_valid;
+      running <= 1'b1;
       window <= trk_window;
     end
   end
 
+  // window is 0 while running is 0, since both leave reset together
   assign accepted = link_valid & {(SECTORS*LINKS){window}};
-  assign dropped = link_valid & {(SECTORS*LINKS){~window}};
+  assign dropped = link_valid & {(SECTORS*LINKS){running & ~window}};
 
   // word counts, one half of the links each
   for (genvar half = 0; half < 2; half++) begin : g_half

@@ -233,7 +233,7 @@ module tiv_top
     .clk            (clk),
     .rst_n          (block_rst_n[RST_COUNTERS]),
     .test_enable    (scan_en),
-    .trk_valid      (trk_valid),
+    .link_valid     (link_valid),
     .trk_window     (trk_window),
     .crossing_start (crossing_start),
     .sequence_error (sequence_error),

@@ -188,6 +188,9 @@ module tiv_top_tb;
   longint slot_start_cycle = 0;
   crossing_class_t slot_class = CROSSING_NOT;
   link_mode_t link_mode = LINKS_COUNTED;
+  bit links_full = 1'b0;
+  int releases = 0;
+  int full_releases = 0;
   sequencer_state_t sequencer = SEQ_NOPHASE;
   bit core_reset_model = 1'b1;
   level_change_t enable_changes [$];
@@ -673,7 +676,6 @@ module tiv_top_tb;
         // an invalid lane carries a strong home seed, which must never be stored
         if (!valid[lane]) words[lane*WORD_BITS +: WORD_BITS] = {14'h3FFF, 11'(lane * 24 - 384), 10'd0, 10'd0, 3'd5};
       end
-      if (slot_class == CROSSING_NOT && link_mode == LINKS_COUNTED) expected[CNT_DROPPED] += $countones(valid);
     end
 
     // words outside the window are strong home seeds, so any that entered a buffer would show in the output
@@ -682,7 +684,6 @@ module tiv_top_tb;
         valid[lane] = 1'b1;
         words[lane*WORD_BITS +: WORD_BITS] = {14'h3FFF, 11'(lane * 24 - 384), 10'd0, 10'd0, 3'd5};
       end
-      if (link_mode == LINKS_COUNTED) expected[CNT_DROPPED] += LANES_TOTAL;
     end
 
     // a flood sets every lane in every cycle of a slot that is not processed
@@ -692,7 +693,20 @@ module tiv_top_tb;
         valid[lane] = 1'b1;
         words[lane*WORD_BITS +: WORD_BITS] = {14'h3FFF, 11'(lane * 24 - 384), 10'd0, 10'd0, 3'd5};
       end
-      if (link_mode == LINKS_COUNTED) expected[CNT_DROPPED] += LANES_TOTAL;
+    end
+
+    // every lane around the release of a core reset
+    if (links_full) begin
+      if (slot_class != CROSSING_NOT) fail("bench: a processed crossing meets a reset release");
+      for (int lane = 0; lane < LANES_TOTAL; lane++) begin
+        valid[lane] = 1'b1;
+        words[lane*WORD_BITS +: WORD_BITS] = {14'h3FFF, 11'(lane * 24 - 384), 10'd0, 10'd0, 3'd5};
+      end
+    end
+
+    // words of a crossing that is processed are counted as it leaves, every other word is dropped
+    if (link_mode == LINKS_COUNTED && (slot_class == CROSSING_NOT || slot_cycle >= WINDOW_CYCLES)) begin
+      expected[CNT_DROPPED] += $countones(valid);
     end
 
     trk_bx_start = pulse;
@@ -1247,11 +1261,20 @@ module tiv_top_tb;
     idle_expect = 2;
   endtask
 
-  // the reset ends at the second clk edge after the release, and the links stay quiet around it
+  // The reset ends at the second clk edge after the release, and the counters leave it one edge later. Every lane is
+  // set from the release up to the first counted cycle, so that words sampled in the last reset cycle must not be
+  // counted. A release within 2 % of a period of a clk edge leaves that cycle uncertain, so the links stay quiet
+  // around it instead.
   task automatic core_reset_release(input real hold_cycles = 1.0);
     realtime release_time;
     realtime end_time;
-    link_mode = LINKS_QUIET;
+    real phase = ($realtime + hold_cycles * clk_period - clk_half) / clk_period;
+    bit clean;
+    phase -= $floor(phase);
+    clean = phase > 0.02 && phase < 0.98;
+    releases++;
+    if (clean) links_full = 1'b1;
+    else link_mode = LINKS_QUIET;
     #(hold_cycles * clk_period);
     rst_n = 1'b1;
     release_time = $realtime;
@@ -1261,7 +1284,17 @@ module tiv_top_tb;
     core_changes.push_back(end_time);
     core_reset_model = 1'b0;
     foreach (snapshot_value[i]) snapshot_value[i] = 0;
-    #(3.0 * clk_period);
+
+    // the last reset cycle of the counters, then their first counted cycle
+    if (clean) begin
+      #(1.25 * clk_period);
+      link_mode = LINKS_COUNTED;
+      #(clk_period);
+      links_full = 1'b0;
+      full_releases++;
+      #(0.75 * clk_period);
+    end
+    else #(3.0 * clk_period);
     link_mode = LINKS_COUNTED;
   endtask
 
@@ -1307,6 +1340,8 @@ module tiv_top_tb;
     if (pending.size() != 0 || burst_cycle != 0) fail($sformatf("%0d crossings still due at the end",
                                                                 pending.size()));
     if (worst_latency >= 0) $display("FIGURE latency_cycles %0d", worst_latency);
+    if (releases > 0) $display("%s: every lane set in the last core reset cycle at %0d of %0d releases", test_name,
+                               full_releases, releases);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test_name, errors);
     $finish;
