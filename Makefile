@@ -284,6 +284,25 @@ top-handoff: $(TOP_HANDOFF)/tiv_top_ff.lib $(TOP_BUILD)/final.gds
 	cp $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.gds $(TOP_HANDOFF)/
 	cp constraints/tiv_top.sdc constraints/tiv_top_func.sdc constraints/tiv_top_shift.sdc $(TOP_HANDOFF)/
 
+# The hand-off of both levels is collected under build/handoff. Its LEF,
+# Liberty and SDC are committed under handoff/ by handoff-commit, and each
+# level's sign-off holds the committed copies equal to the built ones.
+HANDOFF := build/handoff
+
+.PHONY: handoff tile-handoff-collect top-handoff-collect handoff-commit
+tile-handoff-collect: build/tiv_tile/views/tiv_tile_ss.lib build/tiv_tile/views/tiv_tile_ff.lib build/tiv_tile/final.gds
+	scripts/handoff.sh tiv_tile $(HANDOFF)/tiv_tile
+
+top-handoff-collect: top-handoff
+	scripts/handoff.sh tiv_top $(HANDOFF)/tiv_top
+
+handoff: tile-handoff-collect top-handoff-collect
+
+handoff-commit:
+	for level in tiv_tile tiv_top; do \
+		mkdir -p handoff/$$level && cp $(HANDOFF)/$$level/*.lef $(HANDOFF)/$$level/*.lib $(HANDOFF)/$$level/*.sdc handoff/$$level/; \
+	done
+
 top-check-floorplan: $(TOP_BUILD)/placed.odb
 	DB=$(TOP_BUILD)/placed.odb openroad -exit -no_init -threads 1 scripts/check_top_floorplan.tcl
 
@@ -429,7 +448,7 @@ STEP_RUN = ( date -u +'start %FT%TZ'; $(2); code=$$?; date -u +'end %FT%TZ'; exi
 OWN_DBS := DB=build/tiv_tile/final.odb TOP_DB=$(TOP_BUILD)/final.odb TOP_SCAN_DB=$(TOP_BUILD)/final.odb
 
 so-tile-flow:
-	$(call STEP_RUN,tile-flow,$(MAKE) DESIGN=tiv_tile final gds views eco picture)
+	$(call STEP_RUN,tile-flow,$(MAKE) DESIGN=tiv_tile final gds views eco picture tile-handoff-collect)
 
 so-tile-signoff: so-tile-flow
 	$(call STEP_RUN,tile-signoff,signoff run signoff/tiv_tile.toml -j $(THREADS) --out build/signoff/tiv_tile.full)
@@ -438,7 +457,7 @@ $(addprefix so-,scan-sim reset-xsim check-slvt check-floorplan corridor-loading)
 	$(call STEP_RUN,$(@:so-%=%),$(MAKE) $(@:so-%=%) $(OWN_DBS))
 
 so-top-flow: so-tile-flow
-	$(call STEP_RUN,top-flow,$(MAKE) top-synth && $(MAKE) top-views TILE_VIEWS=build/tiv_tile/views && $(MAKE) top-gds top-picture top-handoff)
+	$(call STEP_RUN,top-flow,$(MAKE) top-synth && $(MAKE) top-views TILE_VIEWS=build/tiv_tile/views && $(MAKE) top-gds top-picture top-handoff-collect)
 
 so-bump-sources: so-top-flow
 	$(call STEP_RUN,bump-sources,$(MAKE) bump-sources)

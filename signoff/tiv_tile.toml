@@ -82,3 +82,16 @@ reason = "the quality field of each track word is carried on the links but not u
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile has no reset synchronizer, and its clock gates open on scan_en, so test mode changes nothing inside it; the port keeps the tile's test interface that of the top"
+
+# hand-off views, collected from the routed tile by make handoff
+[[rebuilt]]
+committed = "handoff/tiv_tile/*.lef"
+built = "build/handoff/tiv_tile/*.lef"
+
+[[rebuilt]]
+committed = "handoff/tiv_tile/*.lib"
+built = "build/handoff/tiv_tile/*.lib"
+
+[[rebuilt]]
+committed = "handoff/tiv_tile/*.sdc"
+built = "build/handoff/tiv_tile/*.sdc"

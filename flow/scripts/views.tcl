@@ -121,10 +121,33 @@ read_spef $spef
 # The model sets its own port delays, so the budgets are read against the
 # clock edge: a budget with a reference pin could not be replaced below.
 unset ::clock_tree_built
-source flow/scripts/clock_driver.tcl
-read_without_clock_driver [list read_constraints $sdc_file]
-set_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
+# The model's checks are single values. A driving cell fixes the edge at an
+# input, and no command takes it off again, so the views read the
+# constraints without any driving cell and give the inputs their edge by
+# set_input_transition: view_hold_slew, about that of the constraints' own
+# driver, for the model and its hold checks, and view_input_slew for setup,
+# which reads about 21 ps more at SS and 15 at FF (in ps).
+set view_hold_slew 10
+set view_input_slew 80
+proc view_constraints {} {
+  global sdc_file view_hold_slew
+  rename ::set_driving_cell ::set_driving_cell_on_ports
+  proc ::set_driving_cell {args} {}
+  set failed [catch {read_constraints $sdc_file} message]
+  rename ::set_driving_cell {}
+  rename ::set_driving_cell_on_ports ::set_driving_cell
+  if {$failed} {
+    error $message
+  }
+  set_propagated_clock [all_clocks]
+  set_clock_latency -source 0 [all_clocks]
+  set clock_sources [lmap source [get_property [all_clocks] sources] {get_full_name $source}]
+  set_input_transition $view_hold_slew [lmap port [all_inputs] {
+    if {[get_full_name $port] in $clock_sources} continue
+    set port
+  }]
+}
+view_constraints
 set suffix [string tolower $view_corner]
 set liberty $views/${design}_$suffix.lib
 write_timing_model -library_name ${design}_$suffix -cell_name $design $liberty
@@ -135,7 +158,7 @@ write_timing_model -library_name ${design}_$suffix -cell_name $design $liberty
 # ahead of the pin. The checks are taken again from the derated timing with
 # each input at the clock edge: a setup margin is the period less the slack,
 # a hold margin the negative slack.
-proc input_checks {} {
+proc input_checks {{setup_slew {}}} {
   set clock [all_clocks]
   set period [get_property $clock period]
   set clock_sources [lmap source [get_property $clock sources] {get_full_name $source}]
@@ -152,13 +175,20 @@ proc input_checks {} {
   set checks {}
   foreach port $inputs {
     foreach rf {rise fall} {
-      set setup [get_property $port slack_max_$rf]
-      if {abs($setup) < 1e20} {
-        dict set checks [get_full_name $port] setup $rf [expr {$period - $setup}]
-      }
       set hold [get_property $port slack_min_$rf]
       if {abs($hold) < 1e20} {
         dict set checks [get_full_name $port] hold $rf [expr {-$hold}]
+      }
+    }
+  }
+  if {$setup_slew ne ""} {
+    set_input_transition $setup_slew $inputs
+  }
+  foreach port $inputs {
+    foreach rf {rise fall} {
+      set setup [get_property $port slack_max_$rf]
+      if {abs($setup) < 1e20} {
+        dict set checks [get_full_name $port] setup $rf [expr {$period - $setup}]
       }
     }
   }
@@ -220,12 +250,43 @@ proc edit_input_checks {liberty checks {compare 0}} {
   utl::info FLW 69 [format "%d input checks derated, by up to %.1f ps" $count $worst]
 }
 
-set derated [input_checks]
+# The top brings slower edges to some pins than the constraints' driver
+# (166 ps at SS, record r13), and the first gates inside then take longer.
+# Setup is therefore taken with view_input_slew at every input, which each
+# input pin then states as its max_transition, so that the top keeps its edges
+# within it. Hold keeps the fast edge, which is the pessimistic one for hold.
 foreach side {early late} {
   foreach kind {cell_delay net_delay} {
     set_timing_derate -$side -$kind 1.0
   }
 }
 edit_input_checks $liberty [input_checks] 1
-edit_input_checks $liberty $derated
+view_constraints
+edit_input_checks $liberty [input_checks $view_input_slew]
+
+proc limit_input_slews {liberty slew} {
+  set file [open $liberty]
+  set lines [split [read $file] \n]
+  close $file
+  set clock_sources [lmap source [get_property [all_clocks] sources] {get_full_name $source}]
+  set text {}
+  set count 0
+  set pin ""
+  foreach line $lines {
+    lappend text $line
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+    if {$pin ne "" && $pin ni $clock_sources && [regexp {^(\s*)direction : input;} $line -> indent]} {
+      lappend text [format "%smax_transition : %.5f;" $indent $slew]
+      incr count
+    }
+  }
+  if {!$count} {
+    utl::error FLW 135 "no input pin found in $liberty"
+  }
+  set file [open $liberty w]
+  puts -nonewline $file [join $text \n]
+  close $file
+  utl::info FLW 136 [format "%d input pins limited to %.1f ps of slew" $count $slew]
+}
+limit_input_slews $liberty $view_input_slew
 
