@@ -186,3 +186,38 @@ Flat timing of the routed top read the sector 4 and 9 links at -61.1 and -78.3 p
      - minor
      - Open, with the clock-structure item. The longer wire is stated in the plan.
      - none
+
+Changes during closure
+----------------------
+
+Each change below was made at the cause that a layout run showed. The cases were worked through against the requirements and the plan before the change went into the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Item
+     - Case worked through the change
+     - Severity
+     - Outcome
+     - Covered by
+   * - K1
+     - After stitching, every scan output carried its chain's last flop in operation, where the interface states 0, and ``tile_scan_out[80]`` missed its 300 ps budget in ``func`` (record r11).
+     - moderate
+     - The tiles' scan outputs are gated with ``scan_en`` in the RTL and the top's own at stitching, so each is 0 in operation.
+     - ``test=*`` (random scan inputs in every run, every scan output checked at 0), scan shift simulation of the top
+   * - K2
+     - Operation ignores the scan inputs, yet ``func`` timed them into the first flop of each chain (-92.7 ps flat, record r11).
+     - minor
+     - A false path from ``scan_in`` and ``tile_scan_in`` in ``func``, with its reason in the constraints. ``shift`` still checks their hold, which is repaired with the exception lifted.
+     - ``test=*`` (results equal the model with random scan inputs), sign-off's ``exceptions`` check
+   * - K3
+     - The tile's views took their input checks from ``write_timing_model``, which leaves out the derates of the tile's own paths (up to 18 ps at SS), and a single check value taken with a 10 ps edge, while the top brought up to 166 ps to some pins (record r13).
+     - moderate
+     - The views take the checks again from derated timing, setup with an 80 ps edge at every input, which each input pin states as its ``max_transition``, and hold with a 10 ps edge.
+     - View-accuracy check, sign-off's ``electrical`` check at the top
+   * - K4
+     - The tiles' clock pins were equalized at SS with delay cells, which scale with the corner about twice as much as the tree's repeaters and wires, so the padded tiles came 44.5 ps early at FF and the far tiles 25.2 ps late (record r13).
+     - moderate
+     - Pins more than 50 ps early take further stages of the tree's own repeater and wire before any delay cell.
+     - Clock-skew check, clock tree report of the tree stage

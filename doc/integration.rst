@@ -328,24 +328,24 @@ The lengths and polarities are those of the shift simulation on the routed datab
 Hand-off files
 --------------
 
-``make top-handoff`` writes the views of the block to ``build/tiv_top/handoff``.
+``make handoff`` collects the hand-off of both levels under ``build/handoff``, one folder for each level, with a ``SHA256SUMS`` of its files. The LEF, Liberty and SDC files are also committed under ``handoff/``, each with a first line that names its generator, and each level's sign-off holds them equal to the ones just built. The kit's extraction rules hold one corner, so one SPEF serves SS and FF.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Content
-   * - ``tiv_top.lef``
-     - abstract with the signal pins, the M9 supply pins and the obstructions
-   * - ``tiv_top_ss.lib``, ``tiv_top_ff.lib``
-     - timing models at SS and FF
-   * - ``final.gds``
-     - layout, with the tiles' own GDS
-   * - ``final.v``
-     - netlist, with the tiles as instances of ``tiv_tile``
-   * - ``final.spef``
-     - parasitics of the block's own nets
-   * - ``tiv_top_func.sdc``, ``tiv_top_shift.sdc``
-     - constraints of each mode, which read the common ``tiv_top.sdc``
+   * - ``tiv_top.lef``, ``tiv_tile.lef``
+     - abstracts with the signal pins, the supply pins and the obstructions
+   * - ``tiv_top_ss.lib``, ``tiv_top_ff.lib``, ``tiv_tile_ss.lib``, ``tiv_tile_ff.lib``
+     - timing models at SS and FF, each written in a session with its corner alone
+   * - ``tiv_top.gds``, ``tiv_tile.gds``
+     - layouts; the top's holds the tiles' own GDS
+   * - ``tiv_top.v``, ``tiv_tile.v``
+     - netlists; the top's has the tiles as instances of ``tiv_tile``
+   * - ``tiv_top.spef``, ``tiv_tile.spef``
+     - parasitics of each level's own nets
+   * - ``tiv_top.sdc``, ``tiv_top_func.sdc``, ``tiv_top_shift.sdc`` and the tile's
+     - constraints of each mode, which read the common file beside them
 
-For flat analysis the tile's netlist, SPEF and Liberty views in ``build/tiv_tile/views`` complete the netlist.
+The tile's input pins state a ``max_transition`` of 80 ps in its views, the edge with which their setup checks were taken. For flat analysis the tile's netlist and SPEF complete the top's netlist in every instance.

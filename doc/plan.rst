@@ -221,7 +221,7 @@ Sign-off runs the same testbench on the synthesized and the final netlists, meas
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Three mutants of ``tiv_cone_sum`` survive the testbench. No sequence at the top's ports in operation can make them change an output, so they stay listed as survivors.
+Three mutants of ``tiv_cone_sum`` and one of ``tiv_config_stage`` survive the testbench. No sequence at the top's ports in operation can make them change an output, so they stay listed as survivors. The numbers are those of the mutants check at each level on the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -239,17 +239,23 @@ Three mutants of ``tiv_cone_sum`` survive the testbench. No sequence at the top'
      - ``g_seed[1].u_signal_sum``
      - ``window_seen & ~sum_first`` stuck at 0 in ``window_seen``
    * - top
-     - 106
+     - 107
      - ``g_sector[14].u_tile.g_seed[0].u_signal_sum``
      - ``sum_first`` stuck at 1 in ``~sum_first`` of ``window_seen``
+   * - top
+     - 94
+     - ``g_band[1].u_config_stage``
+     - ``load_delayed`` inverted
 
-All three act only on ``take_low``, the write enable of ``snapshot_low``. In a processed crossing ``sum_clk`` has five edges. The first registers group 0 with ``sum_first`` high, which restarts ``window_seen``, the next three register groups 1 to 3, and the fifth registers group 3 again, because the lane clock has stopped. At the end of the crossing ``snapshot_low`` must hold the running sum before the first window lane. A cone total is read only in the slot of a present seed, because the cone totals and the veto feed only the candidate output, which drives zeros for an empty slot.
+The three mutants of ``tiv_cone_sum`` act only on ``take_low``, the write enable of ``snapshot_low``. In a processed crossing ``sum_clk`` has five edges. The first registers group 0 with ``sum_first`` high, which restarts ``window_seen``, the next three register groups 1 to 3, and the fifth registers group 3 again, because the lane clock has stopped. At the end of the crossing ``snapshot_low`` must hold the running sum before the first window lane. A cone total is read only in the slot of a present seed, because the cone totals and the veto feed only the candidate output, which drives zeros for an empty slot.
 
 Mutant 22 writes ``snapshot_low`` in every group up to the first window group instead of in that group alone. The extra writes come before the correct one, and ``window_seen`` blocks every write after it until the next ``sum_first``, so the correct value is the last one written. A present seed always has a window group, since its own track is valid and lies at z0 distance 0 from itself. The mutant therefore changes ``snapshot_low`` only in a crossing where seed 0 is empty, and that slot is never read.
 
-Mutants 95 and 106 reduce ``window_seen`` to the window flag of the previous group, so ``take_low`` is set again in a window group that follows a group without window lanes. This differs from the design only when the window lanes form two runs with a gap between them. The lanes receive the tracks in z0 order with the empty entries last, and the window is the interval of z0 within ``DZ`` of the seed, computed exactly in 10 bits. The window lanes are therefore a single run in every crossing, and the fifth edge sets no ``take_low`` because it repeats group 3.
+Mutants 95 and 107 reduce ``window_seen`` to the window flag of the previous group, so ``take_low`` is set again in a window group that follows a group without window lanes. This differs from the design only when the window lanes form two runs with a gap between them. The lanes receive the tracks in z0 order with the empty entries last, and the window is the interval of z0 within ``DZ`` of the seed, computed exactly in 10 bits. The window lanes are therefore a single run in every crossing, and the fifth edge sets no ``take_low`` because it repeats group 3.
 
 The mutated enables can still differ while the tile reset forces ``sum_clk`` open, and at the first edge of the next crossing, which writes stale values. A reset clears the tokens of a crossing in flight, so that crossing never reaches its slots, and a present seed of a later crossing overwrites both snapshots. The seed registers load only in the crossing's own pick cycles, ``DZ`` cannot change during a crossing because the shadow loads only while the sequencer is idle, and window starts are at least 25 cycles apart, so no two crossings share the sum stage.
+
+Mutant 94 opens the band copy's clock gate in every cycle but the one after a shadow load, so the copy takes the shadow's new values one cycle later than the design and holds them from then on, since the shadow changes only when it loads. The shadow loads only while the sequencer is idle, and the first window of a run reaches the tile pins more than 20 cycles after that, so the tiles never compute with the later copy. During a core reset both open the gate.
 
 The argument assumes ``scan_en`` at 0, as the chapter on ports and registers requires in operation. At 1 every clock gate is open and the sum registers take edges beyond the five, so the sign-off's proof, which leaves every input port free, cannot replace these mutants.
 

@@ -46,6 +46,16 @@ foreach pin $endpoints {
     utl::error FLW 71 "hold endpoint $pin is no instance pin"
   }
   lassign [$iterm getAvgXY] found x y
+  # A tile's pin has no row beside it, and the legalizer moved such buffers
+  # of the first tiles across their M6 corridors (record r13), so the buffer
+  # stands by the net's driver.
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 133 "the net into $pin has no driver"
+    }
+    lassign [$driver getAvgXY] found x y
+  }
   insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_hold_buffer_$count -net_name eco_hold_net_$count

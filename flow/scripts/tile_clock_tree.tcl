@@ -8,7 +8,8 @@
 # that wire delay stays small against cell delay and the branches track
 # across corners. Each tile's clock pin has a leaf buffer of its own just
 # below it; delay cells ahead of the early leaves then bring every tile pin
-# within clock_pin_tolerance of the latest at the slow corner.
+# within clock_pin_tolerance of the latest at the slow corner, after stages of
+# repeater and wire have taken the larger gaps.
 
 namespace eval tile_tree {
   variable block
@@ -261,6 +262,108 @@ proc tile_tree::pin_arrivals {corner tile_pins} {
   return $arrivals
 }
 
+# Pins more than tolerance ahead of the target.
+proc tile_tree::early_pins {arrivals target tolerance} {
+  set early {}
+  dict for {iterm arrival} $arrivals {
+    if {$target - $arrival > $tolerance} {
+      lappend early $iterm
+    }
+  }
+  return $early
+}
+
+# A cell of master_name at x y (dbu) on the net into the leaf buffer's input.
+proc tile_tree::insert_ahead {leaf master_name name x y} {
+  set leaf_name [$leaf getName]
+  # with no load pin the tool would buffer every load of the net
+  set load [get_pins $leaf_name/A]
+  if {[llength $load] != 1} {
+    utl::error FLW 107 "$leaf_name/A is not found by the timer"
+  }
+  set input [[$leaf findITerm A] getNet]
+  insert_buffer -buffer_cell $master_name -net [$input getName] -load_pins $load \
+    -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
+  # the tool may append a number to the names given, so the net is taken from the leaf
+  [[$leaf findITerm A] getNet] setSigType CLOCK
+}
+
+# Stages of the tree's own kind ahead of each early leaf, before any delay
+# cell. Delay cells scale with the corner about twice as much as a repeater
+# that drives its share of clock wire, whose wire delay does not scale: with
+# up to 250 ps of them at SS, the padded tiles of the first band came 44.5 ps
+# early at FF and the unpadded far tiles 25.2 ps late (record r13). Each stage
+# is a clock repeater, placed alternately at the leaf's x and up to one
+# repeater distance along the channel from it, on a row below the spine, so that every
+# stage after the first drives as much wire as a stage of the spine and the
+# pad tracks the tree across corners. Stages go on while a pin lies more than
+# clock_detour_threshold early at SS, which exceeds one stage's delay, so that
+# none overshoots the latest pin; the delay cells take the rest.
+proc tile_tree::detour {tile_pins} {
+  global clock_repeater clock_repeater_distance clock_detour_threshold max_tile_detour_stages
+  variable block
+  variable dbu
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  load_rows
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set step [expr {round($clock_repeater_distance * $dbu)}]
+  set stages {}
+  set sides {}
+  set total 0
+  set arrivals [pin_arrivals SS $tile_pins]
+  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  while {1} {
+    set early [early_pins $arrivals $target $clock_detour_threshold]
+    utl::info FLW 129 [format "tile clock pins at SS: target %.1f ps, %d more than %.1f ps early after %d detour stages" \
+      $target [llength $early] $clock_detour_threshold $total]
+    if {![llength $early]} break
+    foreach iterm $early {
+      set tile [$iterm getInst]
+      set leaf_name [leaf_name $tile]
+      set leaf [$block findInst $leaf_name]
+      set box [$leaf getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {[$box yMin] - 4 * $row_height + $row_height / 2}]
+      set count [expr {[dict exists $stages $leaf_name] ? [dict get $stages $leaf_name] + 1 : 1}]
+      if {$count > $max_tile_detour_stages} {
+        utl::error FLW 130 "the clock pin of [$tile getName] is still early after $max_tile_detour_stages detour stages"
+      }
+      dict set stages $leaf_name $count
+      # The far point is taken once for each leaf, on the side with the
+      # longer run of rows up to one repeater distance. Beside the keep-out
+      # and the west edge the run is shorter.
+      if {![dict exists $sides $leaf_name]} {
+        set best 0
+        foreach direction {1 -1} {
+          set reach 0
+          while {$reach < $step && [placeable [expr {$x + $direction * ($reach + $step / 20)}] $y]} {
+            incr reach [expr {$step / 20}]
+          }
+          if {$reach > abs($best)} {
+            set best [expr {$direction * $reach}]
+          }
+        }
+        if {abs($best) < $step / 4} {
+          utl::error FLW 131 "no run of rows a quarter of a repeater distance long beside $leaf_name for its detour"
+        }
+        dict set sides $leaf_name $best
+        utl::info FLW 134 [format "%s: detour stages reach %+.1f um along the channel" $leaf_name [um $best]]
+      }
+      set stage_x [expr {$count % 2 ? $x : $x + [dict get $sides $leaf_name]}]
+      insert_ahead $leaf $clock_repeater [string map {clk_tile_leaf_ clk_tile_detour_} $leaf_name]_$count $stage_x $y
+      incr total
+    }
+    estimate_parasitics -placement
+    set arrivals [pin_arrivals SS $tile_pins]
+  }
+  foreach corner {SS FF} {
+    set values [dict values [pin_arrivals $corner $tile_pins]]
+    utl::info FLW 132 [format "tile clock pins at %s from %.1f to %.1f ps after %d detour stages" \
+      $corner [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $total]
+  }
+}
+
 # Delay cells ahead of each early leaf until every tile pin lies within the
 # tolerance of the latest at the slow corner. The target is the latest pin
 # before padding, so that an overshoot cannot raise it, and each gap takes
@@ -273,12 +376,7 @@ proc tile_tree::equalize {tile_pins} {
   set arrivals [pin_arrivals SS $tile_pins]
   set target [tcl::mathfunc::max {*}[dict values $arrivals]]
   while {1} {
-    set early {}
-    dict for {iterm arrival} $arrivals {
-      if {$target - $arrival > $clock_pin_tolerance} {
-        lappend early $iterm
-      }
-    }
+    set early [early_pins $arrivals $target $clock_pin_tolerance]
     utl::info FLW 106 [format "tile clock pins at SS: target %.1f ps, %d more than %.1f ps early" \
       $target [llength $early] $clock_pin_tolerance]
     if {![llength $early]} break
@@ -294,18 +392,9 @@ proc tile_tree::equalize {tile_pins} {
       }
       set leaf_name [leaf_name [$iterm getInst]]
       set leaf [$block findInst $leaf_name]
-      set input [[$leaf findITerm A] getNet]
       set box [$leaf getBBox]
-      # with no load pin the tool would buffer every load of the net
-      set load [get_pins $leaf_name/A]
-      if {[llength $load] != 1} {
-        utl::error FLW 107 "$leaf_name/A is not found by the timer"
-      }
-      set pad_name [string map {clk_tile_leaf_ clk_tile_pad_} $leaf_name]_[dict get $per_tile $tile]
-      insert_buffer -buffer_cell $cell -net [$input getName] -load_pins $load \
-        -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name $pad_name -net_name $pad_name
-      # the tool may append a number to the names given, so the net is taken from the leaf
-      [[$leaf findITerm A] getNet] setSigType CLOCK
+      insert_ahead $leaf $cell [string map {clk_tile_leaf_ clk_tile_pad_} $leaf_name]_[dict get $per_tile $tile] \
+        [$box xMin] [$box yMin]
       incr pads
     }
     estimate_parasitics -placement

@@ -36,6 +36,7 @@ $tile_clock_net setSigType CLOCK
 tile_tree::build $tile_clock_net $root_x $tile_clock_pins
 estimate_parasitics -placement
 read_constraints $sdc_file
+tile_tree::detour $tile_clock_pins
 tile_tree::equalize $tile_clock_pins
 
 # Delay cells go ahead of whichever root is early, one at a time, until the

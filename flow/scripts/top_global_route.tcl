@@ -53,7 +53,7 @@ if {$overflow > 0} {
 # legalizer below (a segfault in GlobalRouter::addDirtyNet when the
 # incremental route started only after the hold repair)
 global_route -start_incremental
-repair_design -max_wire_length $repeater_distance
+repair_design -max_wire_length $repeater_distance -slew_margin $global_route_slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 # With global-route parasitics every hold buffer reroutes its nets and the
 # router then checks the usage of every edge of the die's grid (a stack taken

@@ -95,19 +95,24 @@ proc cell_report {stage} {
     }
   }
   set kinds [dict create logic 0 flops 0 clock_gates 0 port_buffers 0 clock_buffers 0 repeaters 0 \
-    channel_repeaters 0 tie 0 tap 0 tiles 0]
+    channel_repeaters 0 tie 0 tap 0 fill 0 decap 0 tiles 0]
   set logic_area 0.0
   set flavours [dict create L 0 R 0 SL 0]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
-    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour] && ![string match TAPCELL* $master]} {
+    set physical [regexp {^(TAPCELL|FILLER|DECAP)} $master]
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour] && !$physical} {
       dict incr flavours $flavour
     }
     if {$master eq $tile_master} {
       dict incr kinds tiles
     } elseif {[string match TAPCELL* $master]} {
       dict incr kinds tap
+    } elseif {[string match FILLER* $master]} {
+      dict incr kinds fill
+    } elseif {[string match DECAP* $master]} {
+      dict incr kinds decap
     } elseif {[string match TIE* $master]} {
       dict incr kinds tie
     } elseif {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]} {
@@ -148,13 +153,14 @@ proc cell_report {stage} {
     }
   }
   set own [expr {[llength [$block getInsts]] - [dict get $kinds tiles]}]
-  set standard [expr {$own - [dict get $kinds tap]}]
+  set standard [expr {$own - [dict get $kinds tap] - [dict get $kinds fill] - [dict get $kinds decap]}]
   set lines [list \
-    [format "own cells %d: logic %d (flops %d, clock gates %d, %.1f um2), port buffers %d, clock buffers %d, repeaters %d (%d in channels), tie %d, tap and endcap %d" \
+    [format "own cells %d: logic %d (flops %d, clock gates %d, %.1f um2), port buffers %d, clock buffers %d, repeaters %d (%d in channels), tie %d, tap and endcap %d, fill %d, decap %d" \
       $own [dict get $kinds logic] [dict get $kinds flops] [dict get $kinds clock_gates] $logic_area \
       [dict get $kinds port_buffers] [dict get $kinds clock_buffers] [dict get $kinds repeaters] \
-      [dict get $kinds channel_repeaters] [dict get $kinds tie] [dict get $kinds tap]] \
-    [format "LVT %d, RVT %d, SLVT %d (%.1f%% of %d cells without taps)" [dict get $flavours L] [dict get $flavours R] \
+      [dict get $kinds channel_repeaters] [dict get $kinds tie] [dict get $kinds tap] [dict get $kinds fill] \
+      [dict get $kinds decap]] \
+    [format "LVT %d, RVT %d, SLVT %d (%.1f%% of %d cells without taps, fill and decap)" [dict get $flavours L] [dict get $flavours R] \
       [dict get $flavours SL] [expr {100.0 * [dict get $flavours SL] / $standard}] $standard]]
   set file [open $reports/${stage}_cells.txt w]
   foreach line $lines {

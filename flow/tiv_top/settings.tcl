@@ -96,6 +96,11 @@ set max_clock_delay_cells 16
 set clock_repeater BUFx12f_ASAP7_75t_SL
 set clock_repeater_distance 80
 set clock_pin_tolerance 10
+# Larger gaps first take stages of a repeater and a repeater distance of
+# wire, like the tree's own, while a pin is more than this early at SS, in
+# ps; one stage takes about 35 ps at SS, so none overshoots.
+set clock_detour_threshold 50
+set max_tile_detour_stages 16
 # pad cells, each taken while the gap exceeds its threshold in ps, which lies
 # above its own delay at SS (HB4xp67 about 55 ps, BUFx4 25, BUFx2 20), so that
 # a pad overshoots the latest pin by no more than the tolerance
@@ -128,6 +133,10 @@ set corridor_adjustment 0.0
 set congestion_iterations 50
 # long nets to the tiles are timing critical, and only M6 and M7 serve them over the tiles
 set critical_nets_percentage 30
+# Extracted after routing, 26 pins that the repair at global route had passed
+# broke the 0.32 ns slew limit at SS by up to 108 ps (record r13), so that
+# repair leaves a margin, in percent of the limit.
+set global_route_slew_margin 20
 
 # routing and fill
 # each threshold flavour has its own, since a row gap takes the implant of its neighbours
