@@ -8,7 +8,7 @@ tiv_tile,excepted_endpoints,0
 tiv_tile,exceptions,4
 tiv_tile,hold_slack_ns,0.008333
 tiv_tile,period_ns,0.998
-tiv_tile,power_mw,3.01041
+tiv_tile,power_mw,3.00941
 tiv_tile,setup_slack_ns,0.014405
 tiv_tile,synth_cells,29564
 tiv_tile,timed_endpoints,13326
