@@ -58,11 +58,51 @@ if {![info exists ::clock_tree_built]} {
 # Operation leaves the scan inputs untimed, but shift checks their hold like
 # any other input's, so hold is repaired with that exception lifted.
 proc repair_hold {} {
-  global hold_margin sdc_file
+  global hold_margin sdc_file hold_delay_cells
+  unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $hold_margin -repair_tns 100
   unset_path_exceptions -from [get_ports {scan_in[*] tile_scan_in[*]}]
   repair_timing -hold -hold_margin $hold_margin -repair_tns 100
   read_constraints $sdc_file
+  set_dont_use $hold_delay_cells
+  gather_hold_buffers
+}
+
+# Hold repair puts its buffers at the net's driver, which for a link port is
+# the west edge, whose margin the link wires fill. Legalization scattered them
+# along it, each then driving tens of microns (-141 ps of setup at SS after the
+# tree in r14). Each hold buffer, and a port buffer between two of them, moves
+# to the cell that its chain feeds, where the channels and strips have rows.
+proc gather_hold_buffers {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set hold [string match hold* $name]
+    if {!$hold && ![string match input* $name]} continue
+    if {!$hold} {
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match hold* [[$driver getInst] getName]]} continue
+    }
+    set current $inst
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set loads {}
+      foreach iterm [[[$current findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} break
+      set current [[lindex $loads 0] getInst]
+      if {![regexp {^(hold|input)\d+$} [$current getName]]} break
+    }
+    if {$current eq $inst || [[$current getMaster] isBlock] || [regexp {^(hold|input)\d+$} [$current getName]]} continue
+    set box [$current getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  utl::info FLW 139 "$moved hold buffers moved to the cells that they feed"
 }
 
 source flow/scripts/checks.tcl

@@ -89,6 +89,11 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set clock_balance_tolerance 8
 set clock_delay_cell BUFx4_ASAP7_75t_L
 set max_clock_delay_cells 16
+# the registers' leaves are brought up to this quantile of the registers'
+# arrivals at SS, within the tolerance in ps
+set register_leaf_quantile 0.9
+set register_leaf_tolerance 15
+set max_leaf_pad_cells 8
 # The tiles' own tree runs up to 540 um from the clock pin. SLVT repeaters
 # 80 um apart reached the farthest tile pin in 459 ps at placement, against
 # 640 ps for LVT ones 50 um apart. Tile pins meet within the tolerance at SS,
@@ -103,7 +108,9 @@ set clock_detour_threshold 50
 set max_tile_detour_stages 16
 # pad cells, each taken while the gap exceeds its threshold in ps, which lies
 # above its own delay at SS (HB4xp67 about 55 ps, BUFx4 25, BUFx2 20), so that
-# a pad overshoots the latest pin by no more than the tolerance
+# a pad overshoots the latest pin by no more than the tolerance. HB4xp67 is on
+# the platform's don't-use list, which bars the delay cells from synthesis and
+# repair; placed by name as a pad it takes the delay of two or three buffers.
 set clock_pad_cells {HB4xp67_ASAP7_75t_L 100 BUFx4_ASAP7_75t_L 35 BUFx2_ASAP7_75t_L 0}
 set max_tile_pad_cells 24
 
@@ -111,6 +118,11 @@ set max_tile_pad_cells 24
 # hold inside a tile reads a few picoseconds worse at the top than alone
 set setup_margin 0
 set hold_margin 10
+# The platform's don't-use list bars the delay cells, and hold repair then
+# strung up to 15 BUFx2 on a link port whose register is clocked late (10,170
+# at the tree stage of r14). With the delay cells and the registers' leaves
+# balanced, the same repair took 744.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set repair_tns_percent 100
 
 # routed ECO
