@@ -193,6 +193,91 @@ dict for {where count} $middles {
 }
 utl::info FLW 115 "link registers: [llength [lsort -unique $removed]] buffers removed, $repeaters repeaters placed in the channels"
 
+# configuration copies
+# The global placer drew every band's copy of the configuration to the
+# shadow below the keep-out, so the north band's reached sector 15 over 816 ps
+# of wire and buffers (-133.7 ps after the tree, record r14). Each copy stands
+# in the channel or strip below its band, at the mean x of the band's tiles,
+# with the inverters that it drives. The buffers on either side of it are
+# taken out, so that repair buffers its nets again along the new runs.
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set copy_buffers {}
+foreach sectors $band_sectors band [lsearch -all $band_sectors *] {
+  set xs {}
+  foreach sector $sectors {
+    set box [[$block findInst "g_sector\\\[$sector\\\].u_tile"] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    set band_y [$box yMin]
+  }
+  set prefix "g_band\\\[$band\\\].u_config_stage."
+  set cells [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [lmap inst [$block getInsts] {
+      expr {[string equal -length [string length $prefix] $prefix [$inst getName]] ? $inst : [continue]}
+    }]]
+  if {![llength $cells]} {
+    utl::error FLW 140 "no cells of band $band's configuration copy"
+  }
+  set placed {}
+  foreach cell $cells {
+    lappend placed $cell
+    if {[cell_kind $cell] ne "register"} continue
+    set nets [list [output_net $cell]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set kind [cell_kind $load]
+        if {$kind eq "buffer"} {
+          lappend copy_buffers $load
+        } elseif {$kind eq "inverter"} {
+          lappend placed $load
+        } else {
+          continue
+        }
+        lappend nets [output_net $load]
+      }
+    }
+    set net [[$cell findITerm D] getNet]
+    while {1} {
+      set driver [driver_of_net $net]
+      if {$driver eq "" || [cell_kind $driver] ne "buffer"} break
+      lappend copy_buffers $driver
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set left [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - round($config_copy_width * $dbu / 2)}]
+  set x $left
+  set y [expr {$band_y - round($tile_channel * $dbu / 2)}]
+  foreach cell [lsort -unique $placed] {
+    set width [[$cell getBBox] getDX]
+    if {$x + $width > $left + round($config_copy_width * $dbu)} {
+      set x $left
+      set y [expr {$y - $site_height}]
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set x [expr {$x + $width}]
+  }
+  utl::info FLW 141 [format "configuration copy of band %d: %d cells at %.1f um, %.1f um" $band \
+    [llength [lsort -unique $placed]] [expr {$left / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+# remove_buffers strips every buffer when its list is empty
+if {[llength $copy_buffers]} {
+  remove_buffers {*}[lmap inst [lsort -unique $copy_buffers] {$inst getName}]
+}
+utl::info FLW 142 "configuration copies: [llength [lsort -unique $copy_buffers]] buffers removed"
+
 # scan_en and test_mode are constant in either mode, so the timer sees no slew
 # on them: free them while their trees to the tiles and the flops are buffered
 estimate_parasitics -placement

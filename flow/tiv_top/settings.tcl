@@ -76,6 +76,8 @@ set link_repeater BUFx12f_ASAP7_75t_L
 # from its west edge, in um (about 14 rows of the channel take 98 of them in
 # 16 um)
 set first_tile_register_spread 16.0
+# the configuration copy of each band stands in rows of this width, in um
+set config_copy_width 20.0
 # in microns, a tile's width, so that a cell that the global placer leaves over a
 # tile reaches a row in one of the channels beside it
 set legalize_displacement {70 70}
