@@ -296,7 +296,7 @@ The top's budgets are the specification's: 450 ps of input delay on ``trk_*`` fr
 
 The top builds its clock tree to the tiles' internal registers with the insertion delay of the tile's Liberty view, so that both levels share one mean clock arrival, and the paths from the link registers into the tiles' input registers see the same clock at both ends.
 
-The clock enters on the south edge at x = 119 um and feeds two trees. The top's own registers get theirs from the tree builder, with the tiles' clock pins disconnected. The tiles' tree is drawn by the flow from the floorplan, because the tree builder took only 2 of the 16 tile clock pins as sinks. A spine runs in the south strip under the south band, a trunk climbs the column channel nearest the tiles' mean clock pin (x = 238.3 um), and a spine runs in the channel under each further band. SLVT repeaters stand at most 80 um apart on these runs, and each tile has a leaf buffer just below its clock pin. A tile pin that lies more than 50 ps ahead of the latest at SS gets further stages of the same repeater ahead of its leaf, alternately at the leaf and up to 80 um along the channel, so that the padding is repeater and wire in the proportion of the tree and follows it at every corner. Delay cells then bring every tile pin within 10 ps of the latest at SS. Delay cells ahead of whichever root is early then bring the tiles' registers, counted with the insertion delay of the tile's Liberty view, within 8 ps of the mean arrival at the top's registers at SS.
+The clock enters on the south edge at x = 119 um and feeds two trees. The top's own registers get theirs from the tree builder, with the tiles' clock pins disconnected. The tree builder leaves its far leaves late, at the west edge up to 100 ps after the mean at SS, so delay cells ahead of each early leaf buffer bring its registers up to the 90th percentile of the arrivals at SS. The tiles' tree is drawn by the flow from the floorplan, because the tree builder took only 2 of the 16 tile clock pins as sinks. A spine runs in the south strip under the south band, a trunk climbs the column channel nearest the tiles' mean clock pin (x = 238.3 um), and a spine runs in the channel under each further band. SLVT repeaters stand at most 80 um apart on these runs, and each tile has a leaf buffer just below its clock pin. A tile pin that lies more than 50 ps ahead of the latest at SS gets further stages of the same repeater ahead of its leaf, alternately at the leaf and up to 80 um along the channel, so that the padding is repeater and wire in the proportion of the tree and follows it at every corner. Delay cells then bring every tile pin within 10 ps of the latest at SS. Delay cells ahead of whichever root is early then bring the tiles' registers, counted with the insertion delay of the tile's Liberty view, within 8 ps of the mean arrival at the top's registers at SS.
 
 Top floorplan
 -------------
@@ -307,6 +307,6 @@ At a third of the height the keep-out, centred at (119.18, 136.62) um, spans the
 
 The keep-out holds no cells, no standard-cell rows and no shapes on M1 to M5. The rows of the top are cut around it, a placement blockage covers it, and routing blockages close M1 to M5 over it, while M6 and M7 cross it. The 1,569 link pins stand on the west edge in sector order, alternating between M4 and M6 at 0.096 um, with each band's sectors beside their band. The candidate pins are on the east edge, and the APB, clock, reset and scan pins on the south edge on M5 and M7, each tile's scan pins below that tile.
 
-Each link word and valid bit runs from its west pin to a link register and on to its tile pin. The sector 4 and 9 links pass the keep-out to reach the farthest tiles of their bands, and sector 15 crosses the north band. The register stands in the channel nearest the middle of its run, at the height of its tile pin, and every other channel on the way, and the hole beside the keep-out where a row lies at that height, holds a repeater. The runs of the bands' first tiles (sectors 0, 5 and 10) end at the west margin, whose 4 um carry the wires to those tiles' pins, so their registers stand in the channel or strip below each of these tiles, within 16 um of its west edge.
+Each link word and valid bit runs from its west pin to a link register and on to its tile pin. The sector 4 and 9 links pass the keep-out to reach the farthest tiles of their bands, and sector 15 crosses the north band. The register stands in the channel nearest the middle of its run, at the height of its tile pin, and every other channel on the way, and the hole beside the keep-out where a row lies at that height, holds a repeater. The runs of the bands' first tiles (sectors 0, 5 and 10) end at the west margin, whose 4 um carry the wires to those tiles' pins, so their registers stand in the channel or strip below each of these tiles, within 16 um of its west edge. Each band's configuration copy, with the inverters that it drives, stands in the channel or strip below its band at the mean x of the band's tiles, because the global placer drew all three copies to the shadow in the south strip.
 
 The top's grid has rails on M1 and M2, straps on M5 and M6 over its own rows, M6 straps only outside the tiles' corridors, M7 straps 0.544 um wide at 5.4 um that also join the tiles' M6 supply pins, and an M8 and M9 mesh of 1.6 um straps at 10 um that carries the supply pins of the block. Signals route on M2 to M7.

@@ -266,3 +266,63 @@ Each row is a run that decided something. Setup and hold are the worst slack at 
      -
      - 5,580
      -
+   * - r14
+     - e3a30fe
+     - tile rebuilt from synthesis, whole sign-off run with --record
+     - routed, signed off
+     - +14.4 ps
+     - 0
+     - +8.3 ps (FF)
+     - 0
+     - 0
+     - 4,143.4 um2
+   * - r14
+     - f02692d RTL, earlier tile views (A)
+     - top, tiles' clock padding by repeater stages
+     - clock tree and hold repair
+     - -286.0 ps
+     - -8,239.9 ps
+     - +3.4 ps (FF)
+     -
+     -
+     -
+   * - r14
+     - f02692d RTL, views of 901704b (B)
+     - top, tile views with an 80 ps input edge
+     - clock tree and hold repair
+     - -141.4 ps
+     - -2,805.1 ps
+     - +6.6 ps (FF)
+     -
+     -
+     -
+   * - r14
+     - B's placement, flow of faa1b2a (C)
+     - top, registers' leaves balanced, hold by gathered delay cells
+     - clock tree and hold repair
+     - -133.7 ps (configuration)
+     - -1,155.0 ps
+     - +1.2 ps (FF)
+     -
+     -
+     -
+   * - r14
+     - f02692d RTL, views of 901704b (B)
+     - top, global route of B, repaired
+     - global route, repaired
+     - -283.6 ps (configuration)
+     - -8,194.0 ps
+     - -32.6 ps (FF)
+     - 0
+     -
+     -
+   * - r14
+     - B's stitched database, flow of 0f014f8 (D)
+     - top, configuration copies placed below their bands
+     - clock tree and hold repair
+     - -7.9 ps
+     - -23.0 ps
+     - +1.8 ps (FF)
+     -
+     -
+     -

@@ -29,26 +29,30 @@ Figures come from the runs named in the last column, recorded in `runs/`. The ti
 
 ## Status
 
-RTL freeze was declared at commit 3b02361. Since then the RTL has changed where reports called for it: the link registers and band copies of the configuration (flat timing of r11, record r13) and the gating of the tiles' scan outputs (the tile's gate-level simulation, r13). The top's figures in the targets table are still those of its last sign-off, `make signoff` on a clean checkout of commit 6677cc9 (record r11). The top of the current RTL (record r13) is routed but not signed off.
+RTL freeze was declared at commit 3b02361. Since then the RTL has changed where reports called for it: the link registers and band copies of the configuration (flat timing of r11, record r13), the gating of the tiles' scan outputs (the tile's gate-level simulation, r13), and the status counters' valid bits, which now come from the link registers (a routed port path of r13, record r14). The top's figures in the targets table are still those of its last sign-off, `make signoff` on a clean checkout of commit 6677cc9 (record r11). The top of the current RTL has been built to global route in working folders (record r14) and is not signed off.
 
 Closed:
-- The tile is signed off on the current RTL: `signoff run signoff/tiv_tile.toml --record` ended with SIGNOFF PASS tiv_tile, 27 passed (setup +14.4 ps, hold +8.3 ps at FF, drc and LVS pass, gate-level simulation 18 of 18), at commit 3f5b02e, and its figures are in `runs/signoff.csv`. The tile's layout is r11's.
-- Links and configuration (r13): every link word and valid bit is registered once in the top, in the channel nearest the middle of its run, and the configuration once near each band. The latency is 46 cycles. On the routed top with the flow's extraction the links into the tiles meet setup by 173.0 ps and the configuration by 45.6 ps, where r11's sign-off read -24.1 ps on the configuration and flat timing -78.3 ps on the links.
-- Scan ports match the specification: every scan output is 0 in operation (the tiles' chains gated in the RTL, the top's own at stitching), and the scan inputs are a false path in operation, which the testbench checks with random scan inputs in every run.
-- The top's abstract opens M1 to M5 exactly over the keep-out, and the own check of the fit around the monitor (`make check-monitor-fit`) passes every item on r11's layout. It was seen to fail with a cell and an M3 box in the keep-out and with a pin off its edge.
-- Each own check has a `[[fault]]` entry in `signoff/tiv_top.toml` with the bad input that makes it fail.
-- The top's routed databases: r13 routed with 1 violation left, an M2 wire against the keep-out's routing obstruction (no drawn shape).
+- The tile is signed off on the current RTL: `signoff run signoff/tiv_tile.toml --record` ended with SIGNOFF PASS tiv_tile, 28 passed (setup +14.4 ps, hold +8.3 ps at FF, drc and LVS pass), at commit e3a30fe on the tile rebuilt from synthesis, and its figures are in `runs/signoff.csv`. Its `rebuilt` check holds the committed hand-off views under `handoff/tiv_tile` equal to the ones just built.
+- Links and configuration (r13): every link word and valid bit is registered once in the top, and the configuration once for each band. The latency is 46 cycles.
+- The status counters count the valid bits from the link registers, with their own window register and a register that masks the first cycle after a reset, so no port path crosses the die to them. The counts equal the previous design's in every cycle (an induction proof on a miter of both), and the bench sets every lane around each core reset release, which kills the two mutants of the mask.
+- Scan ports match the specification: every scan output is 0 in operation, and the scan inputs are a false path in operation, which the testbench checks with random scan inputs in every run.
+- The tiles' clock pins are padded with stages of the tree's own repeater and wire before any delay cell, so that they follow the tree at every corner. After the tree stage of r14 (D) the tiles' registers lie from -10.0 to +9.8 ps of the top's mean at FF and from -0.8 to +15.9 ps at SS, where r13 read -44.5 to +25.2 ps at FF after its ECO.
+- The registers' own tree: delay cells ahead of its early leaves take the registers within 615.9 to 702.7 ps at SS (534.0 to 702.7 ps before), and hold repair uses delay cells gathered at the cells that they feed. The top's own registers and outputs then read -7.9 ps of setup after the tree where they read -141.4 ps (r14, D against B).
+- Configuration copies: each band's copy stands below its band with the inverters that it drives, where the global placer had put all three beside the shadow; the configuration into the tiles meets setup by +212.3 ps after the tree (-62.1 ps before, r14).
+- The tile's views take setup with an 80 ps edge at each input and state it as the pin's `max_transition`, which the top's repair and sign-off then hold. Hold and the model take a 10 ps edge.
+- `make handoff` collects GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC of both levels; the stage report counts fill and decap apart from logic; the delay cells that the flow uses against the platform's don't-use list have their reasons in the settings.
+- The top's abstract opens M1 to M5 exactly over the keep-out, and the own check of the fit around the monitor (`make check-monitor-fit`) passes every item on r11's layout. Each own check has a `[[fault]]` entry in `signoff/tiv_top.toml`.
 
 Open:
-- The top is not signed off on the current RTL. With the flow's own extraction the routed top of r13 reads setup -44.4 ps at SS (the port valid bits into the status counters, across the die), hold -39.7 ps at SS and -40.2 ps at FF (link words into the tiles, after the two trees fell 58 ps apart at SS once routed), and 26 pins over the slew limit. The ECO round balances the trees' roots again with the extracted wires and repairs hold and slew. On r13 it inserted 1,541 hold buffers, and its router stalled at 5,580 violations, most of them over and beside the bands' first tiles, where hold buffers of those tiles' link pins, kept out of the west margin, were moved to the channel east of each tile and their nets cross its M6 corridors twice; setup with its extraction fell to -91.8 ps, hold was -23.5 ps at FF. Its layout is not used (r13). The last sign-off (r11) is in `signoff/pending`.
-- Clock structure: the two trees share nothing after the clock pin, and the tiles' tree holds at SS only (at FF the tiles lie from -44.5 to +25.2 ps of the top's mean after the ECO's balancing). The own check `make clock-skew` fails on r11 at both corners.
-- Accuracy of the tile's views: hold is now within 10 ps of flat timing in every boundary class, and setup is still 11.5 to 30.9 ps optimistic in six classes (`make view-accuracy` fails), because the views' checks do not follow the slew at the tile pins.
-- Flat timing and the view comparison have not run on r13, which has no final netlist yet.
-- Carried over: the link word registers are not clock gated (review item L5); the word counters take the valid bits at the ports (L2); the scan stitching and the library loading of the two levels are still two copies each, as are the verdict procedures of the own timing checks (flat timing, clock skew, view accuracy); the stage report counts fill and decap cells as logic; the don't-use cells that the flow uses have no reason in the settings; the cone-sum mutants are argued unobservable and stay listed.
+- The top is not signed off on the current RTL, and no top of the current RTL has been routed in detail. With the flow of the current commit (r14, D), the tree stage reads setup -7.9 ps at SS on 6 endpoints of the top's own registers and outputs, every group into the tiles meets setup (links +167.6 ps, configuration +212.3 ps), and hold is met at SS and FF; its global route had not ended when this status was written. The last sign-off (r11) is in `signoff/pending`.
+- Clock structure: the two trees still share nothing after the clock pin. The registers' tree leaves a few registers more than 50 ps after the mean at SS (35 on A's placement) and more at FF (199), where its delay cells give relatively less. The own check `make clock-skew` has not run on a routed top since r11, where it failed.
+- Accuracy of the tile's views: the 80 ps input edge should bring setup within 10 ps of flat timing on the input classes, but `make view-accuracy` has not run on a layout with these views; the candidate outputs read 11.5 to 12.6 ps optimistic on r11.
+- Flat timing, the view comparison, the top's scan shift and the own checks of the routed top have not run on the current RTL, which has no routed top yet. The top's hand-off views are not committed, and the top's own Liberty views have no comparison with flat timing yet.
+- Carried over: the link word registers are not clock gated (review item L5); the scan stitching and the library loading of the two levels are still two copies each, as are the verdict procedures of the own timing checks; the tile's synthesis is redone when its design file's bench list changes; the cone-sum and configuration-stage mutants are argued unobservable and stay listed.
 
 ## Running
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's self-check, the testbench and mutants at both levels through `signoff run --only lock,design,bench,coverage,mutants`, the tile flow through global placement with its floorplan check and `signoff run --early`, and the top's synthesis with `signoff run --early` on the views of the placed tile. It ends with a line `N passed, N failed`, and took 14.2 minutes on this machine at commit 803004e (5 passed), beside a detailed route on 12 threads.
+The test command is `make ci`, which `.ci/run` calls. It runs the model's self-check, the testbench and mutants at both levels through `signoff run --only lock,design,bench,coverage,mutants`, the tile flow through global placement with its floorplan check and `signoff run --early`, and the top's synthesis with `signoff run --early` on the views of the placed tile. It ends with a line `N passed, N failed`, and took 17.7 minutes on this machine on a clean clone of commit faa1b2a (5 passed), beside two top runs on 4 threads each.
 
 A stage is redone when the content of a source that it reads changes, not its date: each source has a checksum under `build/stamps`, rewritten only when the sum changes, so that a fresh checkout over a kept `build/` starts no stage again. Outputs under `build/`, the kit and the flow are taken by date. `make -n` lists every stage, since it cannot tell an unchanged checksum.
 
@@ -58,6 +62,7 @@ A stage is redone when the content of a source that it reads changes, not its da
 | `make cts route final views eco` | tile clock tree, routing, GDS, views and ECO |
 | `make top-views top-synth top-floorplan ... top-place top-cts top-global-route` | top stages in `build/tiv_top/`, each saving its database |
 | `make top-route top-eco top-final top-gds top-handoff top-picture` | the top's detailed route, ECO, final views, GDS and hand-off views; the final views are taken from the routed database, or from the ECO's with `TOP_FINAL_INPUT=eco` |
+| `make handoff`, `make handoff-commit` | the hand-off of both levels under `build/handoff`, with checksums; the second copies its LEF, Liberty and SDC files to `handoff/` |
 | `make signoff` | every level rebuilt, sign-off at both levels and the own checks, with a summary in `build/signoff/make/summary.txt`; 3 hours 35 minutes on this machine (r11) |
 | `make corridor-loading`, `make flat-timing` | the tile's setup with loaded corridors; flat timing of the top at SS and FF in both modes |
 | `make check-floorplan`, `make top-check-floorplan` | the floorplan and scan targets of each level |
@@ -78,7 +83,8 @@ The flow needs the installed `signoff` command (the project's sign-off: only SIG
 | `model/`, `tests/` | the bit-exact reference model, the case generator and the generated cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis settings and the Tcl stages of each level |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the hand-off collection |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `handoff/` | generated hand-off views (LEF, Liberty at SS and FF, SDC) as built by `make handoff`; the tile's so far |
 | `doc/` | specification, ports and registers, integration notes, design review |
 | `runs/` | the run table and a record of each run that decided something |
