@@ -215,9 +215,19 @@ Each change below was made at the cause that a layout run showed. The cases were
      - The tile's views took their input checks from ``write_timing_model``, which leaves out the derates of the tile's own paths (up to 18 ps at SS), and a single check value taken with a 10 ps edge, while the top brought up to 166 ps to some pins (record r13).
      - moderate
      - The views take the checks again from derated timing, setup with an 80 ps edge at every input, which each input pin states as its ``max_transition``, and hold with a 10 ps edge.
-     - View-accuracy check, sign-off's ``electrical`` check at the top
+     - View-accuracy check and sign-off's ``electrical`` check at the top, neither yet run on a top with these views
    * - K4
      - The tiles' clock pins were equalized at SS with delay cells, which scale with the corner about twice as much as the tree's repeaters and wires, so the padded tiles came 44.5 ps early at FF and the far tiles 25.2 ps late (record r13).
      - moderate
      - Pins more than 50 ps early take further stages of the tree's own repeater and wire before any delay cell.
-     - Clock-skew check, clock tree report of the tree stage
+     - Clock tree report of the tree stage (record r14); the clock-skew check has not run on a routed top with this tree
+   * - K5
+     - The tree builder left the registers at the west edge up to 100 ps after the mean, and port budgets count from the mean, so hold repair strung up to 15 buffers on a link port, which legalization scattered along the west margin (-141.4 ps of setup after the tree, record r14).
+     - moderate
+     - Delay cells ahead of the early leaves bring each leaf to the 90th percentile of the arrivals at SS. Hold repair may use the delay cells, and each hold buffer moves to the cell that its chain feeds.
+     - Tree stage report (record r14, -7.9 ps of setup and hold met after the tree)
+   * - K6
+     - The global placer drew the three configuration copies to the shadow in the south strip, so the north band's copy reached sector 15 over 816 ps (record r14).
+     - moderate
+     - Each copy stands below its band with the inverters that it drives, and the buffers on either side are rebuilt by repair.
+     - Placement and tree stage reports (record r14, +212.3 ps after the tree)
