@@ -326,3 +326,13 @@ Each row is a run that decided something. Setup and hold are the worst slack at 
      -
      -
      -
+   * - r14
+     - B's stitched database, flow of 0f014f8 (D)
+     - top, global route of D, repaired
+     - global route, repaired
+     - -11.1 ps
+     - -28.2 ps
+     - -11.6 ps (FF), -8.7 ps (SS)
+     - 0
+     -
+     -

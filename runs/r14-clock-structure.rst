@@ -147,7 +147,37 @@ B and C reached global route without overflow. B, repaired, is dominated by the 
      - -885.3 ps
      - -84.6 ps
 
+D, the current flow, reached global route without overflow. Repaired, it reads setup -11.1 ps at SS on 7 endpoints of the top's own registers and outputs, hold -8.7 ps at SS and -11.6 ps at FF on 62 endpoints, all of them link ports into link registers (``trk_word`` into ``g_sector[1].u_link_stage.link_word[2]`` at -11.6 ps), which hold repair mends with placement parasitics and global route reads longer, and every group into the tiles meets setup and hold:
+
+.. list-table:: global route, repaired, r13 against r14 D
+   :header-rows: 1
+
+   * - Figure
+     - r13
+     - r14 D
+   * - setup at SS
+     - -10.3 ps (9 endpoints)
+     - -11.1 ps (7)
+   * - hold at SS
+     - -0.2 ps
+     - -8.7 ps
+   * - hold at FF
+     - -22.7 ps (93 endpoints)
+     - -11.6 ps (62)
+   * - links into the tiles, setup and hold
+     - +181.8 ps, +4.0 ps
+     - +93.7 ps, +20.6 ps
+   * - configuration into the tiles, setup
+     - +1.3 ps
+     - +198.7 ps
+   * - worst slew slack
+     - not recorded
+     - -39.6 ps
+   * - overflow
+     - 0
+     - 0
+
 Not checked
 -----------
 
-No top of this record was routed in detail, so there is no extraction, no sign-off, no flat timing, no scan shift simulation and no view comparison of the current RTL at the top. The figures of A, B and C come from the flow's own reports with placement or global-route parasitics. D's global route was still running when this record was written. The tile's views of 901704b were not compared with flat timing, since that needs a routed top. The registers' tree of D still leaves some registers more than 50 ps after the mean at FF, which was counted only on A's placement (199), and the clock-skew check did not run.
+No top of this record was routed in detail, so there is no extraction, no sign-off, no flat timing, no scan shift simulation and no view comparison of the current RTL at the top. The figures of A, B and C come from the flow's own reports with placement or global-route parasitics. D was not routed in detail, since its global route ended with too little of the session left for the four hours of detailed route and ECO. The tile's views of 901704b were not compared with flat timing, since that needs a routed top. The registers' tree of D still leaves some registers more than 50 ps after the mean at FF, which was counted only on A's placement (199), and the clock-skew check did not run.

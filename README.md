@@ -44,7 +44,7 @@ Closed:
 - The top's abstract opens M1 to M5 exactly over the keep-out, and the own check of the fit around the monitor (`make check-monitor-fit`) passes every item on r11's layout. Each own check has a `[[fault]]` entry in `signoff/tiv_top.toml`.
 
 Open:
-- The top is not signed off on the current RTL, and no top of the current RTL has been routed in detail. With the flow of the current commit (r14, D), the tree stage reads setup -7.9 ps at SS on 6 endpoints of the top's own registers and outputs, every group into the tiles meets setup (links +167.6 ps, configuration +212.3 ps), and hold is met at SS and FF; its global route had not ended when this status was written. The last sign-off (r11) is in `signoff/pending`.
+- The top is not signed off on the current RTL, and no top of the current RTL has been routed in detail. With the flow of the current commit (r14, D), the tree stage reads setup -7.9 ps at SS on 6 endpoints of the top's own registers and outputs, every group into the tiles meets setup (links +167.6 ps, configuration +212.3 ps), and hold is met at SS and FF. Its global route, repaired and without overflow, reads setup -11.1 ps on 7 endpoints and hold -11.6 ps at FF on 62 link ports, which the ECO round is to repair; it was not routed in detail. The last sign-off (r11) is in `signoff/pending`.
 - Clock structure: the two trees still share nothing after the clock pin. The registers' tree leaves a few registers more than 50 ps after the mean at SS (35 on A's placement) and more at FF (199), where its delay cells give relatively less. The own check `make clock-skew` has not run on a routed top since r11, where it failed.
 - Accuracy of the tile's views: the 80 ps input edge should bring setup within 10 ps of flat timing on the input classes, but `make view-accuracy` has not run on a layout with these views; the candidate outputs read 11.5 to 12.6 ps optimistic on r11.
 - Flat timing, the view comparison, the top's scan shift and the own checks of the routed top have not run on the current RTL, which has no routed top yet. The top's hand-off views are not committed, and the top's own Liberty views have no comparison with flat timing yet.
