@@ -3,6 +3,7 @@ set corners {SS FF}
 set ::clock_tree_built 1
 source flow/scripts/top_open.tcl
 source flow/scripts/top_reports.tcl
+source flow/scripts/tile_clock_tree.tcl
 set block [ord::get_db_block]
 
 # extracted parasitics of the routed top, written in a session of its own
@@ -39,6 +40,133 @@ proc after_legalize {} {
   global eco_margin_blockage
   odb::dbBlockage_destroy $eco_margin_blockage
 }
+# Routed, the detour stages ahead of the first band's tiles drive about a
+# quarter more wire than estimated: at global route in r14 sector 0 came 39 ps
+# later than after the tree, at +51.9 ps of the top's mean at SS. Each tile
+# whose pin lies more than tile_trim_tolerance from the tiles' own mean at SS
+# or FF loses the pad cell that brings it closest, or gains a BUFx2 ahead of
+# its leaf when early, while that lowers its worst deviation.
+set tile_trim_tolerance 12
+set max_tile_trim_rounds 6
+# a BUFx2 ahead of a leaf adds about this much at SS and FF, in ps, as a shift of the deviations
+set trim_cell_delays {-20 -11}
+proc pin_arrival {name corner} {
+  # arrivals are searched only with the timing update
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
+  if {![dict exists $arrivals clk $corner]} {
+    utl::error FLW 143 "no clock arrival at $name at $corner"
+  }
+  return [sta::time_sta_ui [dict get $arrivals clk $corner]]
+}
+proc tile_deviations {} {
+  set deviations {}
+  foreach corner {SS FF} {
+    set offsets [tile_register_offsets $corner]
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $offsets {lindex $entry 0}]] / [llength $offsets]}]
+    foreach entry $offsets {
+      dict set deviations [lindex $entry 2] $corner [expr {[lindex $entry 0] - $mean}]
+    }
+  }
+  return $deviations
+}
+proc worst_deviation {deviation {shift_ss 0} {shift_ff 0}} {
+  return [expr {max(abs([dict get $deviation SS] - $shift_ss), abs([dict get $deviation FF] - $shift_ff))}]
+}
+proc pad_chain {leaf} {
+  set pads {}
+  set net [[$leaf findITerm A] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk_tile_pad_* [[$driver getInst] getName]]} break
+    set pad [$driver getInst]
+    lappend pads $pad
+    set net [[$pad findITerm A] getNet]
+  }
+  return $pads
+}
+# remove_buffers with no instance that it matches strips every buffer, so the name is checked first
+proc remove_pad {pad} {
+  set name [$pad getName]
+  if {[llength [get_cells $name]] != 1} {
+    utl::error FLW 147 "pad cell $name is not found by the timer"
+  }
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [[[$pad findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  remove_buffers [get_cells $name]
+  if {[$block findInst $name] ne "NULL"} {
+    utl::error FLW 148 "pad cell $name was not removed"
+  }
+  # the merged net runs to the pad's loads now, so it is routed again
+  foreach load $loads {
+    set net [[[$block findInst [lindex $load 0]] findITerm [lindex $load 1]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+proc trim_tile_pins {} {
+  global tile_trim_tolerance max_tile_trim_rounds trim_cell_delays
+  set block [ord::get_db_block]
+  set tile_tree::dbu [$block getDbUnitsPerMicron]
+  # insert_buffer legalizes each new cell, and without a placement check ahead
+  # in the session the legalizer's grid is unset (a floating point exception)
+  check_placement
+  set removed 0
+  set added 0
+  set settled {}
+  for {set round 1} {$round <= $max_tile_trim_rounds} {incr round} {
+    set deviations [tile_deviations]
+    set acted 0
+    dict for {pin deviation} $deviations {
+      set worst [worst_deviation $deviation]
+      if {$worst <= $tile_trim_tolerance || $pin in $settled} continue
+      set tile [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+      set leaf [$block findInst [tile_tree::leaf_name $tile]]
+      set best ""
+      set best_worst $worst
+      if {[dict get $deviation SS] > 0} {
+        foreach pad [pad_chain $leaf] {
+          set name [$pad getName]
+          set delays [lmap corner {SS FF} {expr {[pin_arrival $name/Y $corner] - [pin_arrival $name/A $corner]}}]
+          set result [worst_deviation $deviation {*}$delays]
+          if {$result < $best_worst} {
+            set best $pad
+            set best_worst $result
+          }
+        }
+        if {$best ne ""} {
+          utl::info FLW 144 [format "%s: %s taken out, %+.1f ps at SS and %+.1f ps at FF from the tiles' mean" \
+            $pin [$best getName] [dict get $deviation SS] [dict get $deviation FF]]
+          remove_pad $best
+          incr removed
+          incr acted
+          continue
+        }
+      } elseif {[worst_deviation $deviation {*}$trim_cell_delays] < $worst} {
+        set box [$leaf getBBox]
+        set name clk_tile_trim_[incr added]
+        utl::info FLW 145 [format "%s: %s added, %+.1f ps at SS and %+.1f ps at FF from the tiles' mean" \
+          $pin $name [dict get $deviation SS] [dict get $deviation FF]]
+        tile_tree::insert_ahead $leaf BUFx2_ASAP7_75t_L $name [$box xMin] [$box yMin]
+        incr acted
+        continue
+      }
+      lappend settled $pin
+    }
+    if {!$acted} break
+  }
+  set deviations [tile_deviations]
+  set worst [tcl::mathfunc::max {*}[lmap {pin deviation} $deviations {worst_deviation $deviation}]]
+  utl::info FLW 146 [format "tiles' clock pins within %.1f ps of their mean at SS and FF after %d pad cells taken out and %d added" \
+    $worst $removed $added]
+}
+
 # The trees were balanced with estimated clock wires. Extracted, the
 # registers' tree of r11 read 73 ps faster at SS (mean 592.1 -> 519.3 ps) and
 # the tiles' tree 10 to 30 ps, so the tiles' registers lay 48 to 79 ps after
@@ -47,6 +175,7 @@ proc after_legalize {} {
 # the top's mean at SS with the extracted wires.
 proc before_repair {} {
   global clock_balance_tolerance max_clock_delay_cells clock_delay_cell
+  trim_tile_pins
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set tile_root [$block findInst clk_tile_root]
