@@ -18,7 +18,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(DESIGN).json'))['files']))")
 CONSTRAINTS := $(wildcard constraints/$(DESIGN)*.sdc)
-SETTINGS := flow/$(DESIGN)/settings.tcl flow/scripts/open.tcl flow/scripts/checks.tcl $(CONSTRAINTS)
+SETTINGS := flow/$(DESIGN)/settings.tcl flow/scripts/open.tcl flow/scripts/procedures.tcl flow/scripts/checks.tcl $(CONSTRAINTS)
 
 # A stage is redone when the content of a source it reads changes, not its date: each
 # source has a checksum file under build/stamps that is rewritten only when the sum changes.
@@ -145,7 +145,7 @@ TOP_ORFS_RESULTS := $(TOP_BUILD)/orfs/results/asap7/tiv_top/base
 TOP_OPENROAD := BUILD_DIR=$(TOP_BUILD) /usr/bin/time -f '%e s elapsed' taskset -c $(TOP_CPUS) openroad -exit -no_init -threads $(TOP_THREADS)
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/tiv_top.json'))['files']))")
-TOP_SETTINGS := flow/tiv_top/settings.tcl flow/scripts/top_open.tcl $(wildcard constraints/tiv_top*.sdc)
+TOP_SETTINGS := flow/tiv_top/settings.tcl flow/scripts/top_open.tcl flow/scripts/procedures.tcl flow/scripts/checks.tcl flow/scripts/tile_obstructions.tcl $(wildcard constraints/tiv_top*.sdc)
 TOP_REPORTS := flow/scripts/top_reports.tcl
 TOP_VIEWS := $(TOP_BUILD)/views
 TILE_DB ?= build/tiv_tile/placed.odb

@@ -1,4 +1,5 @@
 source flow/$::env(DESIGN)/settings.tcl
+source flow/scripts/procedures.tcl
 
 read_db $build_dir/$input_stage.odb
 
@@ -6,28 +7,8 @@ read_db $build_dir/$input_stage.odb
 if {![info exists corners]} {
   set corners [list $liberty_corner]
 }
-source $platform_dir/liberty_suppressions.tcl
-if {[llength $corners] > 1} {
-  define_corners {*}$corners
-}
-foreach corner $corners {
-  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-  foreach vt $vt_flavors {
-    foreach {group issue} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
-      read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$issue
-    }
-  }
-}
+read_libraries $corners {AO INVBUF OA SEQ SIMPLE}
 
-# a constraint whose object is missing is only a warning in the timer, so stop on it here
-proc read_constraints {file} {
-  utl::teeStringBegin
-  read_sdc $file
-  set messages [utl::teeStringEnd]
-  if {[regexp {\[WARNING STA-\d+\][^\n]*not found[^\n]*} $messages unmatched]} {
-    utl::error FLW 1 "$file matches nothing: $unmatched"
-  }
-}
 # After the tree, port budgets count from the mean clock arrival, so a stage
 # reads the constraints itself once its parasitics are in place.
 if {![info exists ::clock_tree_built]} {

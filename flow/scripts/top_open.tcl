@@ -1,23 +1,11 @@
 source flow/tiv_top/settings.tcl
+source flow/scripts/procedures.tcl
 
 # a stage that times several corners names them before sourcing this file
 if {![info exists corners]} {
   set corners [list $liberty_corner]
 }
-source $platform_dir/liberty_suppressions.tcl
-if {[llength $corners] > 1} {
-  define_corners {*}$corners
-}
-foreach corner $corners {
-  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-  foreach vt $vt_flavors {
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
-    }
-    read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
-  read_liberty {*}$corner_option $views_dir/${tile_master}_[string tolower $corner].lib
-}
+read_libraries $corners {AO INVBUF OA SIMPLE SEQ} $views_dir/$tile_master
 
 source flow/scripts/tile_obstructions.tcl
 set tile_moved_obstructions [tile_obstructions $tile_lef $moved_obstruction_layers]
@@ -40,15 +28,6 @@ if {$input_stage eq "synth"} {
   read_db $build_dir/$input_stage.odb
 }
 
-# a constraint whose object is missing is only a warning in the timer, so stop on it here
-proc read_constraints {file} {
-  utl::teeStringBegin
-  read_sdc $file
-  set messages [utl::teeStringEnd]
-  if {[regexp {\[WARNING STA-\d+\][^\n]*not found[^\n]*} $messages unmatched]} {
-    utl::error FLW 1 "$file matches nothing: $unmatched"
-  }
-}
 # After the tree, port budgets count from the mean clock arrival, so a stage
 # reads the constraints itself once its parasitics are in place.
 if {![info exists ::clock_tree_built]} {

@@ -1,8 +1,6 @@
 set input_stage global
 source flow/scripts/top_open.tcl
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster $scan_port_buffer]
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -50,8 +48,7 @@ foreach inst [$block getInsts] {
 
 # The pclk registers form a chain of their own and the clk registers share
 # the others, one strip each from the west, so that no chain needs a lockup
-# latch. Each chain runs up the west half of its strip and down the east
-# half, rows snaking, so that both ends lie at the south edge.
+# latch.
 set groups {}
 set clk_flops [lsort -integer -index 1 [dict get $domains clk]]
 set clk_chains [expr {$scan_chains - 1}]
@@ -68,23 +65,9 @@ for {set strip 0} {$strip < $clk_chains} {incr strip} {
 }
 dict set groups $pclk_chain [lsort -integer -index 1 [dict get $domains pclk]]
 
-set band [expr {round($chain_band_height * $dbu)}]
 set report {}
 dict for {chain members} $groups {
-  set middle [expr {[llength $members] / 2}]
-  set order {}
-  foreach {from to direction} [list 0 [expr {$middle - 1}] 1 $middle end -1] {
-    set keyed {}
-    foreach flop [lrange $members $from $to] {
-      lassign $flop inst x y
-      set row [expr {$y / $band}]
-      set across [expr {$row % 2 ? -$x : $x}]
-      lappend keyed [list $inst [expr {$direction * $row}] $across]
-    }
-    foreach flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
-      lappend order [lindex $flop 0]
-    }
-  }
+  set order [snake_order $members]
 
   # a synchronizer's first stage never ends a chain, since its output would reach a port
   while {[llength $order] > 1} {
@@ -99,24 +82,7 @@ dict for {chain members} $groups {
     set order [linsert [lrange $order 0 end-1] 0 $last]
   }
 
-  # scan_in through a port buffer to the first flop
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  set pin_box [[lindex [$port getBPins] 0] getBBox]
-  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
-  $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [$port getNet]
-  set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
-  [$buffer findITerm Y] connect $net
-
-  foreach inst $order {
-    [$inst findITerm SI] connect $net
-    set net [[$inst findITerm QN] getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "[$inst getName]_scan"]
-      [$inst findITerm QN] connect $net
-    }
-  }
+  set net [connect_chain $chain $order]
 
   # the last flop drives scan_out through a port buffer, in place of the tie-off from synthesis
   set port [$block findBTerm "scan_out\[$chain\]"]
@@ -129,10 +95,7 @@ dict for {chain members} $groups {
   } else {
     set tie $driver
     set tie_net $port_net
-    set pin_box [[lindex [$port getBPins] 0] getBBox]
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-    $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
-    $buffer setPlacementStatus PLACED
+    set buffer [place_port_buffer $port scan_out_buffer_$chain]
   }
   if {$tie eq "" || ![string match TIE* [[$tie getMaster] getName]] || [llength [$tie_net getITerms]] > 2} {
     utl::error FLW 31 "scan_out\[$chain\] is not driven by a tie-off of its own"
@@ -146,14 +109,7 @@ dict for {chain members} $groups {
 }
 
 # scan enable from the buffered port net
-set enable_net [[$block findBTerm scan_en] getNet]
-set loads [$enable_net getITerms]
-if {[llength $loads] == 1} {
-  set port_buffer [[lindex $loads 0] getInst]
-  if {[string match BUF* [[$port_buffer getMaster] getName]]} {
-    set enable_net [[$port_buffer findITerm Y] getNet]
-  }
-}
+set enable_net [scan_enable_net]
 dict for {domain flops} $domains {
   foreach flop $flops {
     [[lindex $flop 0] findITerm SE] connect $enable_net
