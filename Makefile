@@ -107,15 +107,15 @@ $(BUILD)/tile.png: $(call src,$(BUILD)/final.gds flow/scripts/picture.py)
 	klayout -zz -rd gds=$< -rd png=$@ -r flow/scripts/picture.py
 
 # each timing view in a session with its corner alone, the slow one first, since it extracts the SPEF
-$(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN).spef &: $(call src,$(BUILD)/final.odb flow/scripts/views.tcl flow/scripts/clock_driver.tcl $(SETTINGS))
+$(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN).spef &: $(call src,$(BUILD)/final.odb flow/scripts/views.tcl flow/scripts/timing_views.tcl $(SETTINGS))
 	mkdir -p $(BUILD)/views
 	VIEW_CORNER=SS $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/views_ss.log
 	cp $(BUILD)/final.v $(BUILD)/views/$(DESIGN).v
 
-$(BUILD)/views/$(DESIGN)_ff.lib: $(call src,$(BUILD)/views/$(DESIGN)_ss.lib)
+$(BUILD)/views/$(DESIGN)_ff.lib: $(call src,$(BUILD)/views/$(DESIGN)_ss.lib flow/scripts/views.tcl flow/scripts/timing_views.tcl)
 	VIEW_CORNER=FF $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/views_ff.log
 
-$(BUILD)/views/$(DESIGN)_tt.lib: $(call src,$(BUILD)/views/$(DESIGN)_ss.lib)
+$(BUILD)/views/$(DESIGN)_tt.lib: $(call src,$(BUILD)/views/$(DESIGN)_ss.lib flow/scripts/views.tcl flow/scripts/timing_views.tcl)
 	VIEW_CORNER=TT $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/views_tt.log
 
 $(BUILD)/eco.odb: $(call src,$(BUILD)/final.odb $(BUILD)/views/$(DESIGN).spef flow/scripts/eco.tcl flow/scripts/eco_round.tcl $(BACK_END))
@@ -274,10 +274,10 @@ $(TOP_BUILD)/top.png: $(call src,$(TOP_BUILD)/final.gds flow/scripts/top_picture
 # hand-off views of the top: abstract, Liberty of each corner in a session of its own, netlist, SPEF, GDS and SDC
 TOP_HANDOFF := $(TOP_BUILD)/handoff
 
-$(TOP_HANDOFF)/tiv_top_ss.lib $(TOP_HANDOFF)/tiv_top.lef &: $(call src,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef flow/scripts/top_handoff.tcl flow/scripts/clock_driver.tcl $(TOP_SETTINGS))
+$(TOP_HANDOFF)/tiv_top_ss.lib $(TOP_HANDOFF)/tiv_top.lef &: $(call src,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef flow/scripts/top_handoff.tcl flow/scripts/timing_views.tcl $(TOP_SETTINGS))
 	VIEW_CORNER=SS $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/handoff_ss.log flow/scripts/top_handoff.tcl
 
-$(TOP_HANDOFF)/tiv_top_ff.lib: $(call src,$(TOP_HANDOFF)/tiv_top_ss.lib)
+$(TOP_HANDOFF)/tiv_top_ff.lib: $(call src,$(TOP_HANDOFF)/tiv_top_ss.lib flow/scripts/top_handoff.tcl flow/scripts/timing_views.tcl)
 	VIEW_CORNER=FF $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/handoff_ff.log flow/scripts/top_handoff.tcl
 
 top-handoff: $(TOP_HANDOFF)/tiv_top_ff.lib $(TOP_BUILD)/final.gds
@@ -408,6 +408,15 @@ view-accuracy:
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF) \
 		VIEWS=$(TOP_VIEWS) OUT=$(VIEW_ACCURACY_OUT) scripts/view_accuracy.sh
 
+# every port path class of the top timed with its hand-off Liberty in a wrapper and flat, at SS and FF
+TOP_VIEW_ACCURACY_OUT ?= $(OWN_BUILD)/top_view_accuracy
+TOP_VIEW_LIBS ?= $(TOP_HANDOFF)
+
+.PHONY: top-view-accuracy
+top-view-accuracy:
+	LEVEL=top TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF) \
+		VIEWS=$(TOP_VIEW_LIBS) OUT=$(TOP_VIEW_ACCURACY_OUT) scripts/view_accuracy.sh
+
 # each tile's registers, from its clock pin and its view's insertion delay, against the mean arrival at the
 # top's own registers, one session a corner; an empty TOLERANCE_PS keeps the script's 30 ps
 CLOCK_SKEW_OUT ?= $(OWN_BUILD)/clock_skew
@@ -424,7 +433,8 @@ clock-skew:
 # step whose inputs failed still runs, so that it fails in its turn and is listed.
 SIGNOFF_LOGS := build/signoff/make
 TILE_SIGNOFF_STEPS := tile-signoff scan-sim reset-xsim check-slvt check-floorplan corridor-loading
-TOP_SIGNOFF_STEPS := top-signoff top-scan-sim top-check-slvt top-check-floorplan flat-timing check-monitor-fit clock-skew view-accuracy
+TOP_SIGNOFF_STEPS := top-signoff top-scan-sim top-check-slvt top-check-floorplan flat-timing check-monitor-fit clock-skew view-accuracy \
+	top-view-accuracy
 SIGNOFF_STEPS := tile-flow $(TILE_SIGNOFF_STEPS) top-flow bump-sources $(TOP_SIGNOFF_STEPS)
 # the top's drc runs in windows, one job each: about three minutes a window over 394 windows
 TOP_SIGNOFF_JOBS := 12
@@ -465,5 +475,9 @@ so-bump-sources: so-top-flow
 so-top-signoff: so-bump-sources
 	$(call STEP_RUN,top-signoff,signoff run signoff/tiv_top.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/tiv_top.full)
 
-$(addprefix so-,top-scan-sim top-check-slvt top-check-floorplan flat-timing check-monitor-fit clock-skew view-accuracy): so-top-flow
+$(addprefix so-,top-scan-sim top-check-slvt top-check-floorplan flat-timing check-monitor-fit clock-skew view-accuracy \
+	top-view-accuracy): so-top-flow
 	$(call STEP_RUN,$(@:so-%=%),$(MAKE) $(@:so-%=%) $(OWN_DBS))
+
+# each view check runs two flat sessions of about 7 GB, so the top's waits for the tile's
+so-top-view-accuracy: so-view-accuracy

@@ -1,39 +1,47 @@
 #!/bin/bash
 set -o pipefail
 
+# LEVEL=tile times the tile's views in the top, LEVEL=top the top's own
+LEVEL=${LEVEL:-tile}
 TOP_NETLIST=${TOP_NETLIST:-build/tiv_top/final.v}
 TOP_SPEF=${TOP_SPEF:-build/tiv_top/final.spef}
 TILE_NETLIST=${TILE_NETLIST:-build/tiv_tile/final.v}
 TILE_SPEF=${TILE_SPEF:-build/tiv_tile/views/tiv_tile.spef}
-VIEWS=${VIEWS:-build/tiv_tile/views}
-OUT=${OUT:-build/own_checks/view_accuracy}
+case $LEVEL in
+  tile) VIEWS=${VIEWS:-build/tiv_tile/views}; OUT=${OUT:-build/own_checks/view_accuracy}; check="view accuracy" ;;
+  top) VIEWS=${VIEWS:-build/tiv_top/handoff}; OUT=${OUT:-build/own_checks/top_view_accuracy}; check="top view accuracy" ;;
+  *) echo "FAIL  LEVEL is $LEVEL, not tile or top"; exit 1 ;;
+esac
 CORNERS=${CORNERS:-SS FF}
 MODES=${MODES:-func shift}
 # two flat sessions and a view session run at once, one thread each
 threads=${THREADS:-1}
-export TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF OUT
+export LEVEL TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF OUT
 
 mkdir -p "$OUT"
 summary=$OUT/summary.txt
 rm -f "$summary"
 
-# A flat table is kept while its inputs are unchanged, since a flat session
-# takes about 7 GB and several minutes and the netlists do not change when
-# only the views do. REUSE_FLAT=0 times it again.
+# A flat table is kept while its inputs, level and script are unchanged, since
+# a flat session takes about 7 GB and several minutes and the netlists do not
+# change when only the views do. REUSE_FLAT=0 times it again.
+script=scripts/view_accuracy.tcl
 flat_current() {
   local table=$1
   [ "${REUSE_FLAT:-1}" = 1 ] && [ -s "$table" ] && [ "$(tail -n 1 "$table")" = end ] || return 1
   for name in TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF; do
     grep -qxF "$(printf 'source\t%s\t%s\t%s\t%s' "$name" "${!name}" "$(stat -c %s "${!name}")" "$(stat -c %Y "${!name}")")" "$table" || return 1
   done
+  grep -qxF "$(printf 'source\tlevel\t%s' "$LEVEL")" "$table" || return 1
+  grep -qxF "$(printf 'source\tscript\t%s\t%s\t%s' $script "$(stat -c %s $script)" "$(stat -c %Y $script)")" "$table"
 }
 
 session() {
   local model=$1 corner=$2 mode=$3
   local name=${model}_${mode}_${corner,,}
-  TILE_LIB=$VIEWS/tiv_tile_${corner,,}.lib MODEL=$model CORNER=$corner MODE=$mode \
+  TILE_LIB=$VIEWS/tiv_tile_${corner,,}.lib TOP_LIB=$VIEWS/tiv_top_${corner,,}.lib MODEL=$model CORNER=$corner MODE=$mode \
     /usr/bin/time -o "$OUT/$name.time" -f '%e s elapsed, %M kB peak' \
-    sta -no_init -no_splash -threads "$threads" -exit scripts/view_accuracy.tcl > "$OUT/$name.log" 2>&1
+    sta -no_init -no_splash -threads "$threads" -exit $script > "$OUT/$name.log" 2>&1
 }
 
 # one corner and mode a session
@@ -66,7 +74,7 @@ for mode in $MODES; do
       fi
     done
     compare_log=$OUT/compare_${mode}_${corner,,}.log
-    MODEL=compare CORNER=$corner MODE=$mode sta -no_init -no_splash -exit scripts/view_accuracy.tcl > "$compare_log" 2>&1
+    MODEL=compare CORNER=$corner MODE=$mode sta -no_init -no_splash -exit $script > "$compare_log" 2>&1
     code=$?
     case $(tail -n 1 "$compare_log") in
       "ok    $corner $mode: "*) ;;
@@ -78,8 +86,8 @@ for mode in $MODES; do
 done
 
 if [ $status -eq 0 ]; then
-  echo "ok    view accuracy: $VIEWS within the bound of flat timing at $CORNERS in $MODES" | tee -a "$summary"
+  echo "ok    $check: $VIEWS within the bound of flat timing at $CORNERS in $MODES" | tee -a "$summary"
 else
-  echo "FAIL  view accuracy: $VIEWS, see $summary" | tee -a "$summary"
+  echo "FAIL  $check: $VIEWS, see $summary" | tee -a "$summary"
 fi
 exit $status

@@ -1,17 +1,43 @@
 set tile_master tiv_tile
 set tile_count 16
-# classes of the tile's boundary: mode, direction and pin patterns
-# In operation the scan inputs are false paths, so the scan ports are timed in shift.
-set classes {
-  links         func  input  {trk_word* trk_valid*}
-  window        func  input  {trk_window}
-  configuration func  input  {cfg_*}
-  reset         func  input  {rst_n}
-  candidates    func  output {cand_*}
-  scan_in       shift input  {scan_in*}
-  scan_out      shift output {scan_out*}
-}
 set bound 10.0
+
+# The tile's views are timed at its sixteen instances in the top, the top's
+# views at its own ports, with a wrapper that holds the top's cell.
+set level [expr {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "" ? $::env(LEVEL) : "tile"}]
+if {$level ni {tile top}} {
+  puts "FAIL  LEVEL is $level, not tile or top"
+  exit 1
+}
+
+# classes of each level's boundary: mode, direction and pin or port patterns
+# In operation the scan inputs are false paths, so the scan ports are timed in shift.
+# The top's test_mode and scan_en are held by set_case_analysis in both modes, so no path starts at them.
+set level_classes {
+  tile {
+    links         func  input  {trk_word* trk_valid*}
+    window        func  input  {trk_window}
+    configuration func  input  {cfg_*}
+    reset         func  input  {rst_n}
+    candidates    func  output {cand_*}
+    scan_in       shift input  {scan_in*}
+    scan_out      shift output {scan_out*}
+  }
+  top {
+    links         func  input  {trk_word* trk_valid*}
+    crossing      func  input  {trk_bx_start}
+    apb_in        func  input  {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}
+    apb_out       func  output {apb_prdata* apb_pready apb_pslverr}
+    reset         func  input  {rst_n}
+    apb_reset     func  input  {presetn}
+    candidates    func  output {cand_*}
+    scan_in       shift input  {scan_in* tile_scan_in*}
+    scan_out      shift output {scan_out* tile_scan_out*}
+  }
+}
+set classes [dict get $level_classes $level]
+# removal of the resets is not checked, so neither model may time their hold
+set untimed_checks [dict get {tile {} top {reset hold apb_reset hold}} $level]
 
 foreach name {MODEL CORNER OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -83,30 +109,80 @@ if {$model eq "compare"} {
     }
   }
 
-  note [format "%-14s %-6s %6s %10s %10s %10s  %s" class check sector view flat view-flat verdict]
+  # each sector of the tile, or each port of the top that either table names
+  if {$level eq "tile"} {
+    set column sector
+    set width 6
+  } else {
+    set column port
+    set width 16
+  }
+  note [format "%-14s %-6s %${width}s %10s %10s %10s  %s" class check $column view flat view-flat verdict]
   foreach {class class_mode direction patterns} $::classes {
     if {$class_mode ne $mode} {
       continue
     }
+    if {$level eq "tile"} {
+      set groups {}
+      for {set sector 0} {$sector < $tile_count} {incr sector} {
+        lappend groups $sector
+      }
+    } else {
+      set named {}
+      foreach side {view flat} {
+        if {[dict exists $table $side $class]} {
+          foreach group [dict keys [dict get $table $side $class]] {
+            dict set named $group 1
+          }
+        }
+      }
+      set groups [lsort -dictionary [dict keys $named]]
+      if {![llength $groups]} {
+        fail [format "%-14s no ports in either table" $class]
+        continue
+      }
+    }
     foreach check {setup hold} {
+      if {[dict exists $::untimed_checks $class] && $check in [dict get $::untimed_checks $class]} {
+        set timed {}
+        foreach group $groups {
+          foreach side {view flat} {
+            if {![dict exists $table $side $class $group $check]} {
+              lappend timed "$side $column $group missing"
+            } elseif {[lindex [dict get $table $side $class $group $check] 0] ne "none"} {
+              lappend timed "$side $column $group"
+            }
+          }
+        }
+        if {[llength $timed]} {
+          fail [format "%-14s %-6s timed, although the constraints leave it untimed: %s" $class $check [join $timed {; }]]
+        } else {
+          note [format "ok    %-14s %-6s untimed in both models, as the constraints set" $class $check]
+        }
+        continue
+      }
       set worst_view ""
       set worst_flat ""
       set worst_difference ""
-      set worst_sector ""
+      set worst_group ""
       set untimed {}
-      for {set sector 0} {$sector < $tile_count} {incr sector} {
-        if {![dict exists $table view $class $sector $check] || ![dict exists $table flat $class $sector $check]} {
-          lappend untimed "sector $sector missing"
+      foreach group $groups {
+        if {![dict exists $table view $class $group $check] || ![dict exists $table flat $class $group $check]} {
+          lappend untimed "$column $group missing"
           continue
         }
-        set view [lindex [dict get $table view $class $sector $check] 0]
-        set flat [lindex [dict get $table flat $class $sector $check] 0]
+        set view [lindex [dict get $table view $class $group $check] 0]
+        set flat [lindex [dict get $table flat $class $group $check] 0]
+        # a port that neither model times, such as an unread bit of the APB write data
+        if {$level eq "top" && $view eq "none" && $flat eq "none"} {
+          continue
+        }
         if {$view eq "none" || $flat eq "none"} {
-          lappend untimed "sector $sector: view $view, flat $flat"
+          lappend untimed "$column $group: view $view, flat $flat"
           continue
         }
         set difference [expr {$view - $flat}]
-        note [format "      %-14s %-6s %6d %10s %10s %10s" $class $check $sector [ps $view] [ps $flat] [ps $difference]]
+        note [format "      %-14s %-6s %${width}s %10s %10s %10s" $class $check $group [ps $view] [ps $flat] [ps $difference]]
         if {$worst_view eq "" || $view < $worst_view} {
           set worst_view $view
         }
@@ -115,16 +191,23 @@ if {$model eq "compare"} {
         }
         if {$worst_difference eq "" || $difference > $worst_difference} {
           set worst_difference $difference
-          set worst_sector $sector
+          set worst_group $group
         }
       }
       if {[llength $untimed]} {
-        fail [format "%-14s %-6s no timed path: %s" $class $check [join $untimed {; }]]
+        set listed [lrange $untimed 0 15]
+        if {[llength $untimed] > 16} {
+          lappend listed "[expr {[llength $untimed] - 16}] more"
+        }
+        fail [format "%-14s %-6s no timed path: %s" $class $check [join $listed {; }]]
       }
       if {$worst_difference eq ""} {
+        if {![llength $untimed]} {
+          fail [format "%-14s %-6s no timed path in either model" $class $check]
+        }
         continue
       }
-      set line [format "%-14s %-6s %6s %10s %10s %10s" $class $check $worst_sector \
+      set line [format "%-14s %-6s %${width}s %10s %10s %10s" $class $check $worst_group \
         [ps $worst_view] [ps $worst_flat] [ps $worst_difference]]
       if {$worst_difference > $bound} {
         fail "$line  view optimistic by more than [ps $bound] ps"
@@ -142,12 +225,20 @@ if {$model eq "compare"} {
   exit [expr {$failures ? 1 : 0}]
 }
 
-# timing session: the top with its tiles as views or as netlists
+# timing session: the top with its tiles as views or as netlists, or the
+# top's own view in a wrapper
 if {$model ni {view flat}} {
   puts "FAIL  MODEL is $model, not view, flat or compare"
   exit 1
 }
-set inputs [expr {$model eq "view" ? {TOP_NETLIST TOP_SPEF TILE_LIB} : {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF}}]
+set wrapped [expr {$level eq "top" && $model eq "view"}]
+if {$wrapped} {
+  set inputs {TOP_LIB}
+} elseif {$model eq "view"} {
+  set inputs {TOP_NETLIST TOP_SPEF TILE_LIB}
+} else {
+  set inputs {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF}
+}
 set table_file $out_dir/${model}_$suffix.tsv
 set paths_file $out_dir/${model}_${suffix}_paths.txt
 file delete $table_file $paths_file
@@ -170,13 +261,17 @@ foreach name $inputs {
   }
   puts $table "source\t$name\t$file\t[file size $file]\t[file mtime $file]"
 }
+set script [info script]
+puts $table "source\tlevel\t$level"
+puts $table "source\tscript\t$script\t[file size $script]\t[file mtime $script]"
 set sdc constraints/tiv_top_$mode.sdc
 if {![file isfile $sdc]} {
   abort "no constraints for mode $mode"
 }
 
-# a warning while reading means a name of one file that the other lacks
-proc read_quietly {label script} {
+# A warning while reading means a name of one file that the other lacks,
+# unless the command excused names it as expected.
+proc read_quietly {label script {excused {}}} {
   sta::redirect_string_begin
   set status [catch {uplevel #0 $script} message]
   set messages [sta::redirect_string_end]
@@ -184,7 +279,12 @@ proc read_quietly {label script} {
   if {$status} {
     abort "$label: $message"
   }
-  set warnings [regexp -all -inline -line {^Warning.*$} $messages]
+  set warnings {}
+  foreach warning [regexp -all -inline -line {^Warning.*$} $messages] {
+    if {$excused eq "" || ![{*}$excused $warning]} {
+      lappend warnings $warning
+    }
+  }
   if {[llength $warnings]} {
     abort "$label: [llength $warnings] warnings, the first: [lindex $warnings 0]"
   }
@@ -202,58 +302,70 @@ foreach vt {LVT RVT SLVT} {
   }
   read_quietly "cell Liberty" [list read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
 }
-if {$model eq "view"} {
-  read_quietly TILE_LIB [list read_liberty $::env(TILE_LIB)]
-  set lib_name [get_name [get_libs -quiet ${tile_master}_*]]
+
+# the wrapper has the ports of the top's cell, each joined to its pin
+proc write_wrapper {file cell_name} {
+  set cell [lindex [get_lib_cells -quiet */$cell_name] 0]
+  if {$cell eq ""} {
+    abort "TOP_LIB has no cell $cell_name"
+  }
+  set ports {}
+  set declarations {}
+  set connections {}
+  set iterator [$cell liberty_port_iterator]
+  while {[$iterator has_next]} {
+    set port [$iterator next]
+    set name [get_name $port]
+    set range [expr {[$port is_bus] ? [string range [$port bus_name] [string length $name] end] : ""}]
+    lappend ports $name
+    lappend declarations "  [get_property $port direction] $range $name;"
+    lappend connections ".$name\($name\)"
+  }
+  $iterator finish
+  set channel [open $file w]
+  puts $channel "module ${cell_name}_wrapper ([join $ports {, }]);"
+  puts $channel [join $declarations \n]
+  puts $channel "  $cell_name u_top ([join $connections {, }]);"
+  puts $channel "endmodule"
+  close $channel
+}
+
+if {$wrapped} {
+  read_quietly TOP_LIB [list read_liberty $::env(TOP_LIB)]
+  set lib_name [get_name [get_libs -quiet tiv_top_*]]
   if {![string match -nocase *_$corner $lib_name]} {
-    abort "TILE_LIB is library $lib_name, not the $corner view"
+    abort "TOP_LIB is library $lib_name, not the $corner view"
   }
+  set wrapper $out_dir/wrapper_$suffix.v
+  write_wrapper $wrapper tiv_top
+  read_quietly wrapper [list read_verilog $wrapper]
+  read_quietly link {link_design tiv_top_wrapper}
 } else {
-  read_quietly TILE_NETLIST [list read_verilog $::env(TILE_NETLIST)]
-}
-read_quietly TOP_NETLIST [list read_verilog $::env(TOP_NETLIST)]
-read_quietly link {link_design tiv_top}
+  if {$model eq "view"} {
+    read_quietly TILE_LIB [list read_liberty $::env(TILE_LIB)]
+    set lib_name [get_name [get_libs -quiet ${tile_master}_*]]
+    if {![string match -nocase *_$corner $lib_name]} {
+      abort "TILE_LIB is library $lib_name, not the $corner view"
+    }
+  } else {
+    read_quietly TILE_NETLIST [list read_verilog $::env(TILE_NETLIST)]
+  }
+  read_quietly TOP_NETLIST [list read_verilog $::env(TOP_NETLIST)]
+  read_quietly link {link_design tiv_top}
 
-set tiles [dict create]
-foreach tile [get_cells -quiet -filter "ref_name == $tile_master" *] {
-  if {![regexp {^g_sector\[(\d+)\]\.u_tile$} [get_full_name $tile] -> sector]} {
-    abort "tile instance [get_full_name $tile] is not named by its sector"
+  set tiles [dict create]
+  foreach tile [get_cells -quiet -filter "ref_name == $tile_master" *] {
+    if {![regexp {^g_sector\[(\d+)\]\.u_tile$} [get_full_name $tile] -> sector]} {
+      abort "tile instance [get_full_name $tile] is not named by its sector"
+    }
+    dict set tiles $sector $tile
   }
-  dict set tiles $sector $tile
-}
-if {[dict size $tiles] != $tile_count} {
-  abort "[dict size $tiles] instances of $tile_master in the top, not $tile_count"
+  if {[dict size $tiles] != $tile_count} {
+    abort "[dict size $tiles] instances of $tile_master in the top, not $tile_count"
+  }
 }
 
-# parasitics
-read_quietly TOP_SPEF [list read_spef $::env(TOP_SPEF)]
-if {$model eq "flat"} {
-  dict for {sector tile} $tiles {
-    read_quietly "TILE_SPEF at sector $sector" [list read_spef -path [get_full_name $tile] $::env(TILE_SPEF)]
-  }
-}
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set unannotated {}
-set partial 0
-set section ""
-foreach line [split $annotation \n] {
-  if {[regexp {^Found (\d+) unannotated drivers\.$} $line]} {
-    set section unannotated
-  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial]} {
-    set section partial
-  } elseif {[regexp {^ (\S+)$} $line -> name] && $section eq "unannotated"} {
-    lappend unannotated $name
-  } elseif {[regexp {^  ?\S+$} $line] && $section eq "partial"} {
-  } elseif {[string trim $line] ne ""} {
-    abort "report_parasitic_annotation: unparsed line '$line'"
-  }
-}
-if {$section eq "" || $partial} {
-  abort "parasitics: $partial partially annotated drivers"
-}
-# an unannotated driver passes only when it has no wire to extract
+# wire edges out of a pin
 proc wire_loads {pin} {
   set count 0
   foreach vertex [$pin vertices] {
@@ -267,27 +379,70 @@ proc wire_loads {pin} {
   }
   return $count
 }
-foreach name $unannotated {
-  if {[string first / $name] < 0} {
-    set port [get_ports -quiet $name]
-    set pin [expr {$port eq "" ? "" : [sta::get_port_pin $port]}]
-  } else {
-    set pin [get_pins -quiet $name]
+
+# parasitics; the wrapper's nets only join each port to its pin, and have no wire
+if {!$wrapped} {
+  read_quietly TOP_SPEF [list read_spef $::env(TOP_SPEF)]
+  if {$model eq "flat"} {
+    dict for {sector tile} $tiles {
+      read_quietly "TILE_SPEF at sector $sector" [list read_spef -path [get_full_name $tile] $::env(TILE_SPEF)]
+    }
   }
-  if {$pin eq ""} {
-    abort "report_parasitic_annotation names $name, which is not in the netlist"
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set unannotated {}
+  set partial 0
+  set section ""
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line]} {
+      set section unannotated
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial]} {
+      set section partial
+    } elseif {[regexp {^ (\S+)$} $line -> name] && $section eq "unannotated"} {
+      lappend unannotated $name
+    } elseif {[regexp {^  ?\S+$} $line] && $section eq "partial"} {
+    } elseif {[string trim $line] ne ""} {
+      abort "report_parasitic_annotation: unparsed line '$line'"
+    }
   }
-  if {[wire_loads $pin]} {
-    abort "parasitics: $name drives loads and is not annotated"
+  if {$section eq "" || $partial} {
+    abort "parasitics: $partial partially annotated drivers"
   }
+  # an unannotated driver passes only when it has no wire to extract
+  foreach name $unannotated {
+    if {[string first / $name] < 0} {
+      set port [get_ports -quiet $name]
+      set pin [expr {$port eq "" ? "" : [sta::get_port_pin $port]}]
+    } else {
+      set pin [get_pins -quiet $name]
+    }
+    if {$pin eq ""} {
+      abort "report_parasitic_annotation names $name, which is not in the netlist"
+    }
+    if {[wire_loads $pin]} {
+      abort "parasitics: $name drives loads and is not annotated"
+    }
+  }
+  puts $table "source	unannotated	[llength $unannotated] drivers without loads"
 }
-puts $table "source	unannotated	[llength $unannotated] drivers without loads"
 
 # Port budgets count from the clock edge in both models, not from the mean
 # register arrival: with the tiles as views the mean leaves out the tiles'
 # registers, which would shift every port budget by the tiles' own latency
 # and hide the models' difference.
-read_quietly $sdc [list read_sdc $sdc]
+# The resets' exceptions end at the registers' asynchronous pins, which in
+# the wrapper lie inside the top's cell and match nothing.
+proc inside_top_cell {warning} {
+  if {!$::wrapped || ![regexp {^Warning 473: (\S+) line (\d+), no valid objects specified for -to\.$} $warning -> file line]} {
+    return 0
+  }
+  set channel [open constraints/$file]
+  set text [lindex [split [read $channel] \n] [expr {$line - 1}]]
+  close $channel
+  return [string match "*-to \\\[all_registers -async_pins\\\]*" $text]
+}
+read_quietly $sdc [list read_sdc $sdc] inside_top_cell
 set_propagated_clock [all_clocks]
 foreach clock {clk pclk} {
   puts $table "mean\t$clock\t[ps [mean_clock_arrival $clock]] ps mean register arrival"
@@ -349,14 +504,40 @@ proc timed {slack} {
   return [expr {[string is double -strict $slack] && abs($slack) < 1e20}]
 }
 
-foreach {class class_mode direction patterns} $classes {
-  if {$class_mode ne $mode} {
-    continue
+# An input port of the top is probed at its loads, since the timer reads a
+# slack at a port without any; an output port ends its own paths.
+proc top_probes {port direction} {
+  if {$direction eq "output"} {
+    return [list $port]
   }
-  foreach check {setup hold} {
-    dict set class_worst $class $check {}
+  set name [get_full_name $port]
+  set net [[[sta::get_port_pin $port] term] net]
+  if {$net in {"" NULL}} {
+    return {}
   }
-  dict for {sector tile} $tiles {
+  return [lmap load [leaf_loads $net $name] {
+    if {[get_full_name $load] eq $name} continue
+    set load
+  }]
+}
+
+# The probes of each group of a class: a tile's pins of the class at its
+# sector, or a port of the top alone.
+proc class_groups {class patterns direction} {
+  set groups {}
+  if {$::level eq "top"} {
+    foreach port [expr {$direction eq "input" ? [all_inputs] : [all_outputs]}] {
+      set name [get_full_name $port]
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          dict set groups $name [list 1 [top_probes $port $direction]]
+          break
+        }
+      }
+    }
+    return $groups
+  }
+  dict for {sector tile} $::tiles {
     set boundary {}
     foreach pin [get_pins -of_objects $tile] {
       set pin_name [get_property $pin name]
@@ -374,6 +555,24 @@ foreach {class class_mode direction patterns} $classes {
     foreach pin $boundary {
       lappend probes {*}[probe_pins $pin $direction]
     }
+    dict set groups $sector [list [llength $boundary] $probes]
+  }
+  return $groups
+}
+
+foreach {class class_mode direction patterns} $classes {
+  if {$class_mode ne $mode} {
+    continue
+  }
+  foreach check {setup hold} {
+    dict set class_worst $class $check {}
+  }
+  set groups [class_groups $class $patterns $direction]
+  if {![dict size $groups]} {
+    abort "the top has no $class ports"
+  }
+  dict for {group members} $groups {
+    lassign $members count probes
     foreach {check property} {setup slack_max hold slack_min} {
       set worst ""
       set worst_pin ""
@@ -385,10 +584,10 @@ foreach {class class_mode direction patterns} $classes {
         }
       }
       if {$worst eq ""} {
-        puts $table "slack\t$class\t$sector\t$check\tnone\t[llength $boundary]"
+        puts $table "slack\t$class\t$group\t$check\tnone\t$count"
         continue
       }
-      puts $table "slack\t$class\t$sector\t$check\t[ps $worst]\t[llength $boundary]\t[get_full_name $worst_pin]"
+      puts $table "slack\t$class\t$group\t$check\t[ps $worst]\t$count\t[get_full_name $worst_pin]"
       set previous [dict get $class_worst $class $check]
       if {$previous eq "" || $worst < [lindex $previous 0]} {
         dict set class_worst $class $check [list $worst $worst_pin $direction]

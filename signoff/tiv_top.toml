@@ -203,3 +203,14 @@ command = "make clock-skew"
 says = "u_tile/clk: pin unconnected"
 needs = ["build/tiv_top/final.odb", "build/tiv_top/final.spef", "build/tiv_top/views/tiv_tile_ss.lib", "build/tiv_top/views/tiv_tile_ff.lib"]
 release = true
+
+# view accuracy of the top: the clock-to-output arc of one candidate output in the slow Liberty made
+# 20 ps faster. A clock-to-output arc holds only the latest path, which can leave hold at the outputs
+# optimistic by more than the bound, so this is judged only at release, when the check must pass.
+[[fault]]
+name = "top_view_fast_arc"
+build = "tclsh scripts/plant_fast_arc.tcl build/tiv_top/handoff/tiv_top_ss.lib cand_word[0] 20"
+command = "make top-view-accuracy CORNERS=SS MODES=func"
+says = "FAIL  candidates     setup"
+needs = ["build/tiv_top/final.v", "build/tiv_top/final.spef", "build/tiv_tile/final.v", "build/tiv_tile/views/tiv_tile.spef", "build/tiv_top/handoff/tiv_top_ss.lib"]
+release = true

@@ -7,12 +7,10 @@ set handoff $build_dir/handoff
 file mkdir $handoff
 read_spef $build_dir/final.spef
 
-# Liberty with this corner alone
-source flow/scripts/clock_driver.tcl
-read_without_clock_driver [list read_constraints $sdc_file]
-set_clock_latency -source 0 [all_clocks]
+# Liberty with this corner alone, written as the tile's
+source flow/scripts/timing_views.tcl
 set suffix [string tolower $view_corner]
-write_timing_model -library_name ${design}_$suffix -cell_name $design $handoff/${design}_$suffix.lib
+write_view_liberty ${design}_$suffix $design $handoff/${design}_$suffix.lib
 
 # The abstract obstructs each layer over the bounding box of its shapes, which
 # closes the keep-out too. The chip places the monitor there, so every layer

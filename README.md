@@ -39,7 +39,7 @@ Closed:
 - The tiles' clock pins are padded with stages of the tree's own repeater and wire before any delay cell, so that they follow the tree at every corner. After the tree stage of r14 (D) the tiles' registers lie from -10.0 to +9.8 ps of the top's mean at FF and from -0.8 to +15.9 ps at SS, where r13 read -44.5 to +25.2 ps at FF after its ECO.
 - The registers' own tree: delay cells ahead of its early leaves take the registers within 615.9 to 702.7 ps at SS (534.0 to 702.7 ps before), and hold repair uses delay cells gathered at the cells that they feed. The top's own registers and outputs then read -7.9 ps of setup after the tree where they read -141.4 ps (r14, D against B).
 - Configuration copies: each band's copy stands below its band with the inverters that it drives, where the global placer had put all three beside the shadow; the configuration into the tiles meets setup by +212.3 ps after the tree (-62.1 ps before, r14).
-- The tile's views take setup with an 80 ps edge at each input and state it as the pin's `max_transition`, which the top's repair and sign-off then hold. Hold and the model take a 10 ps edge.
+- The Liberty views of both levels take setup with an 80 ps edge at each input and state it as the pin's `max_transition`, which the level above then holds. Hold and the model take a 10 ps edge, and the input checks are taken again from derated timing.
 - `make handoff` collects GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC of both levels; the stage report counts fill and decap apart from logic; the delay cells that the flow uses against the platform's don't-use list have their reasons in the settings.
 - The top's abstract opens M1 to M5 exactly over the keep-out, and the own check of the fit around the monitor (`make check-monitor-fit`) passes every item on r11's layout. Each own check has a `[[fault]]` entry in `signoff/tiv_top.toml`.
 
@@ -47,7 +47,7 @@ Open:
 - The top is not signed off on the current RTL, and no top of the current RTL has been routed in detail. With the flow of the current commit (r14, D), the tree stage reads setup -7.9 ps at SS on 6 endpoints of the top's own registers and outputs, every group into the tiles meets setup (links +167.6 ps, configuration +212.3 ps), and hold is met at SS and FF. Its global route, repaired and without overflow, reads setup -11.1 ps on 7 endpoints and hold -11.6 ps at FF on 62 link ports, which the ECO round is to repair; it was not routed in detail. The last sign-off (r11) is in `signoff/pending`.
 - Clock structure: the two trees still share nothing after the clock pin. The registers' tree leaves a few registers more than 50 ps after the mean at SS (35 on A's placement) and more at FF (199), where its delay cells give relatively less. The own check `make clock-skew` has not run on a routed top since r11, where it failed.
 - Accuracy of the tile's views: the 80 ps input edge should bring setup within 10 ps of flat timing on the input classes, but `make view-accuracy` has not run on a layout with these views; the candidate outputs read 11.5 to 12.6 ps optimistic on r11.
-- Flat timing, the view comparison, the top's scan shift and the own checks of the routed top have not run on the current RTL, which has no routed top yet. The top's hand-off views are not committed, and the top's own Liberty views have no comparison with flat timing yet.
+- Flat timing, the view comparison, the top's scan shift and the own checks of the routed top have not run on the current RTL, which has no routed top yet. The top's hand-off views are not committed, and `make top-view-accuracy`, which compares the top's own Liberty views with flat timing on every port class, has not run on a routed top.
 - Carried over: the link word registers are not clock gated (review item L5); the verdict procedures of the own timing checks are still two copies; the tile's synthesis is redone when its design file's bench list changes; the cone-sum and configuration-stage mutants are argued unobservable and stay listed.
 
 ## Running
@@ -67,7 +67,7 @@ A stage is redone when the content of a source that it reads changes, not its da
 | `make corridor-loading`, `make flat-timing` | the tile's setup with loaded corridors; flat timing of the top at SS and FF in both modes |
 | `make check-floorplan`, `make top-check-floorplan` | the floorplan and scan targets of each level |
 | `make scan-sim`, `make top-scan-sim`, `make reset-xsim`, `make check-slvt`, `make top-check-slvt` | the own checks of scan shift, reset states and SLVT share |
-| `make check-monitor-fit`, `make clock-skew`, `make view-accuracy` | the fit of the top's GDS and abstract around the monitor, the tiles' registers against the top's mean clock arrival at SS and FF, and the tile's views against flat timing on every boundary class |
+| `make check-monitor-fit`, `make clock-skew`, `make view-accuracy`, `make top-view-accuracy` | the fit of the top's GDS and abstract around the monitor, the tiles' registers against the top's mean clock arrival at SS and FF, the tile's views against flat timing on every boundary class, and the top's hand-off Liberty against flat timing at every port |
 | `python3 tests/gen_cases.py` | regenerates the cases in `tests/cases` from the model |
 
 ## Tools
