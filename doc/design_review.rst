@@ -231,3 +231,8 @@ Each change below was made at the cause that a layout run showed. The cases were
      - moderate
      - Each copy stands below its band with the inverters that it drives, and the buffers on either side are rebuilt by repair.
      - Placement and tree stage reports (record r14, +212.3 ps after the tree)
+   * - K7
+     - The detour stages ahead of the first band's tiles drive about 60 um of wire each, which reads a quarter more capacitance routed than estimated, so at global route sector 0 came 38.8 ps later at SS than after the tree, +51.9 ps from the top's mean (record r14, D).
+     - moderate
+     - The ECO trims each tile pin with the extracted wires before it balances the trees' roots, by taking out a pad cell or adding a BUFx2 ahead of the leaf.
+     - ECO log and the clock-skew check on the ECO's database, not yet run; on D's global route the trim took the pins to within 16.1 ps of their mean (record r15)

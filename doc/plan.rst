@@ -298,6 +298,8 @@ The top builds its clock tree to the tiles' internal registers with the insertio
 
 The clock enters on the south edge at x = 119 um and feeds two trees. The top's own registers get theirs from the tree builder, with the tiles' clock pins disconnected. The tree builder leaves its far leaves late, at the west edge up to 100 ps after the mean at SS, so delay cells ahead of each early leaf buffer bring its registers up to the 90th percentile of the arrivals at SS. The tiles' tree is drawn by the flow from the floorplan, because the tree builder took only 2 of the 16 tile clock pins as sinks. A spine runs in the south strip under the south band, a trunk climbs the column channel nearest the tiles' mean clock pin (x = 238.3 um), and a spine runs in the channel under each further band. SLVT repeaters stand at most 80 um apart on these runs, and each tile has a leaf buffer just below its clock pin. A tile pin that lies more than 50 ps ahead of the latest at SS gets further stages of the same repeater ahead of its leaf, alternately at the leaf and up to 80 um along the channel, so that the padding is repeater and wire in the proportion of the tree and follows it at every corner. Delay cells then bring every tile pin within 10 ps of the latest at SS. Delay cells ahead of whichever root is early then bring the tiles' registers, counted with the insertion delay of the tile's Liberty view, within 8 ps of the mean arrival at the top's registers at SS.
 
+The trees are balanced with estimated clock wires, and the detour stages' wires read about a quarter more capacitance once routed. The ECO therefore balances them again with the extracted wires. A tile pin that lies more than 12 ps from the tiles' mean at SS or FF loses the pad cell that brings it closest, or takes a BUFx2 ahead of its leaf when it is early, and delay cells ahead of the early root then bring the two trees' means within 8 ps at SS again.
+
 Top floorplan
 -------------
 

@@ -336,3 +336,13 @@ Each row is a run that decided something. Setup and hold are the worst slack at 
      - 0
      -
      -
+   * - r15
+     - 80e0d18, D of r14 routed
+     - top, detailed route of D
+     - detailed route, final views from the routed database
+     - not yet timed
+     -
+     - not yet timed
+     -
+     - 0 routing violations
+     -

@@ -1,0 +1,59 @@
+Routed top of the current RTL, ECO and hand-off
+===============================================
+
+Run D of record r14 (``build/top_r14d``, the flow of commit 0f014f8 up to global route) was routed in detail with ``make top-route`` on 12 threads, and its final views were taken from the routed database with the flow of commit 80e0d18 (``make top-final TOP_FINAL_INPUT=route``). The ECO was not run: the route took longer than the session allowed for it. The shared file of procedures that both levels now read rebuilt the floorplan, scan, grid, global placement and stitch databases of both levels byte-identical to the previous commit's.
+
+Causes and changes
+------------------
+
+**Tiles' clock pins after routing.** The tree stage equalizes the tile pins with estimated clock wires. At global route, sector 0 came 38.8 ps later at SS than after the tree, and sector 1 26.0 ps, while the other pins moved by -12.3 to +5.6 ps:
+
+.. code-block:: text
+
+   clk_tile_detour_g_sector_0_u_tile_243485/A   after the tree   slew 41.5  wire 12.6 ps
+   clk_tile_detour_g_sector_0_u_tile_243485/A   global route     slew 59.4  wire 18.8 ps
+
+The first band's tiles take six detour stages of about 60 um of wire each, and each stage's wire reads about a quarter more capacitance routed than estimated. The ECO now trims each tile pin before it balances the two trees' roots: a pin more than 12 ps from the tiles' mean at SS or FF loses the pad cell that brings it closest, or takes a BUFx2 ahead of its leaf when early, while that lowers its worst deviation. On D's global route the trim took the pins from -14.8..+42.3 ps of their mean to within 16.1 ps, with three pads out and five in.
+
+**Hand-off Liberty of the top.** The top's views were written with the constraints' driving cells on the data inputs and without the derated checks that the tile's views take. Both levels now write their Liberty from one file of procedures, in a session for each corner: the constraints without any driving cell, a 10 ps edge for the model and hold, 80 ps for setup, stated as every input's ``max_transition``, and the input checks taken again from derated timing against the clock that each check names. The top has two clocks, and the release of ``rst_n`` and ``presetn``, which the constraints bound by ``set_max_delay -ignore_clock_latency``, is taken from the derated timing alone, since ``write_timing_model`` counts it against the clock latency (622 ps apart on ``rst_n``). ``write_timing_model`` also reused the delays of an earlier timing update, which carried loads and derates, so the old views' clock-to-output arcs of the candidates were 22 to 34 ps long at SS. The clock-to-output arcs are not derated in the model, since the level above derates a model's arcs like any cell's (``cand_eta[4]`` of the tile, 337.3 ps and 354.1 ps with a derate of 1.05). The tile's views rebuilt byte-identical.
+
+``make top-view-accuracy`` times every port of the top with its Liberty view in a one-instance wrapper and flat, at SS and FF, against a bound of 10 ps of optimism. A clock-to-output arc holds only the latest path, so hold at the outputs reads optimistic by the spread between the latest and the earliest path (at ``cand_word[46]``, SS, 734.3 and 712.9 ps). The scan ports carry no timing in the views, since operation makes the scan inputs false paths and holds the scan outputs at 0, so the shift classes fail until the views have a shift mode.
+
+**One file of procedures.** The library loading, the reading of constraints and the scan stitching of both levels now come from one file. The tile rebuilt from synthesis with it (``make DESIGN=tiv_tile final gds views eco``, 4 threads) to a byte-identical DEF, netlist, GDS, LEF and Liberty, and the top's floorplan, scan, grid, global placement and stitch databases rebuilt byte-identical to D's.
+
+Detailed route
+--------------
+
+The route ended with 0 violations after 18,824 s on 12 threads, against about 100 minutes for r13's top. The first two passes over the die took most of it:
+
+.. list-table:: detailed route of D, 12 threads
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Elapsed
+   * - 0
+     - 17,091
+     - 1:05:49
+   * - 1
+     - 3,728
+     - 1:36:29
+   * - 2
+     - 2,689
+     - 0:49:48
+   * - 3
+     - 209
+     - 0:38:09
+   * - 4
+     - 33
+     - 0:22:25
+   * - 5
+     - 0
+     - 0:27:29
+
+Peak memory was 33.2 GB, and the wire length is 1,461,516 um. The passes ran on 4 busy threads for long stretches, which points at a few slow regions, not yet located.
+
+Not checked
+-----------
+
+The ECO round, with the trim of the tiles' clock pins, has not run on a routed database, so the trim is shown only on D's global route with estimated parasitics, where ``insert_buffer`` also needed a placement check ahead of it in the session. Flat timing, sign-off's timing, the clock-skew check, both view-accuracy checks and the scan shift of the routed top had not finished when this record was written, and the top's hand-off views of this layout are not committed. The tile-level ``make view-accuracy`` has not run since its script gained the top's level. The slow regions of the detailed route were not located.

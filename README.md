@@ -29,13 +29,15 @@ Figures come from the runs named in the last column, recorded in `runs/`. The ti
 
 ## Status
 
-RTL freeze was declared at commit 3b02361. Since then the RTL has changed where reports called for it: the link registers and band copies of the configuration (flat timing of r11, record r13), the gating of the tiles' scan outputs (the tile's gate-level simulation, r13), and the status counters' valid bits, which now come from the link registers (a routed port path of r13, record r14). The top's figures in the targets table are still those of its last sign-off, `make signoff` on a clean checkout of commit 6677cc9 (record r11). The top of the current RTL has been built to global route in working folders (record r14) and is not signed off.
+RTL freeze was declared at commit 3b02361. Since then the RTL has changed where reports called for it: the link registers and band copies of the configuration (flat timing of r11, record r13), the gating of the tiles' scan outputs (the tile's gate-level simulation, r13), and the status counters' valid bits, which now come from the link registers (a routed port path of r13, record r14). The top's figures in the targets table are still those of its last sign-off, `make signoff` on a clean checkout of commit 6677cc9 (record r11). The top of the current RTL has been routed in detail in a working folder (records r14 and r15) and is not signed off.
 
 Closed:
 - The tile is signed off on the current RTL: `signoff run signoff/tiv_tile.toml --record` ended with SIGNOFF PASS tiv_tile, 28 passed (setup +14.4 ps, hold +8.3 ps at FF, drc and LVS pass), at commit e3a30fe on the tile rebuilt from synthesis, and its figures are in `runs/signoff.csv`. Its `rebuilt` check holds the committed hand-off views under `handoff/tiv_tile` equal to the ones just built.
 - Links and configuration (r13): every link word and valid bit is registered once in the top, and the configuration once for each band. The latency is 46 cycles.
 - The status counters count the valid bits from the link registers, with their own window register and a register that masks the first cycle after a reset, so no port path crosses the die to them. The counts equal the previous design's in every cycle (an induction proof on a miter of both), and the bench sets every lane around each core reset release, which kills the two mutants of the mask.
 - Scan ports match the specification: every scan output is 0 in operation, and the scan inputs are a false path in operation, which the testbench checks with random scan inputs in every run.
+- The ECO trims each tile's clock pin with the extracted wires, by a pad cell out or a BUFx2 in, to within 12 ps of the tiles' mean at SS and FF, before it balances the two trees' roots. On D's global route, where sector 0 read +51.9 ps from the top's mean, the trim took the pins to within 16.1 ps of their mean (record r15). It has not run on a routed database.
+- The library loading, the reading of constraints and the scan stitching of both levels come from one file of procedures; the tile rebuilt with it to a byte-identical GDS, netlist and views, and the top's stages up to stitching to byte-identical databases (record r15).
 - The tiles' clock pins are padded with stages of the tree's own repeater and wire before any delay cell, so that they follow the tree at every corner. After the tree stage of r14 (D) the tiles' registers lie from -10.0 to +9.8 ps of the top's mean at FF and from -0.8 to +15.9 ps at SS, where r13 read -44.5 to +25.2 ps at FF after its ECO.
 - The registers' own tree: delay cells ahead of its early leaves take the registers within 615.9 to 702.7 ps at SS (534.0 to 702.7 ps before), and hold repair uses delay cells gathered at the cells that they feed. The top's own registers and outputs then read -7.9 ps of setup after the tree where they read -141.4 ps (r14, D against B).
 - Configuration copies: each band's copy stands below its band with the inverters that it drives, where the global placer had put all three beside the shadow; the configuration into the tiles meets setup by +212.3 ps after the tree (-62.1 ps before, r14).
@@ -44,7 +46,7 @@ Closed:
 - The top's abstract opens M1 to M5 exactly over the keep-out, and the own check of the fit around the monitor (`make check-monitor-fit`) passes every item on r11's layout. Each own check has a `[[fault]]` entry in `signoff/tiv_top.toml`.
 
 Open:
-- The top is not signed off on the current RTL, and no top of the current RTL has been routed in detail. With the flow of the current commit (r14, D), the tree stage reads setup -7.9 ps at SS on 6 endpoints of the top's own registers and outputs, every group into the tiles meets setup (links +167.6 ps, configuration +212.3 ps), and hold is met at SS and FF. Its global route, repaired and without overflow, reads setup -11.1 ps on 7 endpoints and hold -11.6 ps at FF on 62 link ports, which the ECO round is to repair; it was not routed in detail. The last sign-off (r11) is in `signoff/pending`.
+- The top is not signed off on the current RTL. Run D of r14, the current flow up to global route, is now routed in detail with 0 violations (record r15, 18,824 s on 12 threads), and its final views are being taken from the routed database. The ECO round, with the new trim of the tiles' clock pins, has not run on it, and flat timing, sign-off's timing and the own checks of the routed top have no result yet. Its global route read setup -11.1 ps on 7 endpoints and hold -11.6 ps at FF on 62 link ports. The last sign-off (r11) is in `signoff/pending`.
 - Clock structure: the two trees still share nothing after the clock pin. The registers' tree leaves a few registers more than 50 ps after the mean at SS (35 on A's placement) and more at FF (199), where its delay cells give relatively less. The own check `make clock-skew` has not run on a routed top since r11, where it failed.
 - Accuracy of the tile's views: the 80 ps input edge should bring setup within 10 ps of flat timing on the input classes, but `make view-accuracy` has not run on a layout with these views; the candidate outputs read 11.5 to 12.6 ps optimistic on r11.
 - Flat timing, the view comparison, the top's scan shift and the own checks of the routed top have not run on the current RTL, which has no routed top yet. The top's hand-off views are not committed, and `make top-view-accuracy`, which compares the top's own Liberty views with flat timing on every port class, has not run on a routed top.
