@@ -339,10 +339,10 @@ Each row is a run that decided something. Setup and hold are the worst slack at 
    * - r15
      - 80e0d18, D of r14 routed
      - top, detailed route of D
-     - detailed route, final views from the routed database
-     - not yet timed
-     -
-     - not yet timed
+     - detailed route, final views from the routed database (estimated wires)
+     - -11.1 ps
+     - -28.4 ps
+     - -16.2 ps (FF), -8.5 ps (SS)
      -
      - 0 routing violations
      -

@@ -53,6 +53,42 @@ The route ended with 0 violations after 18,824 s on 12 threads, against about 10
 
 Peak memory was 33.2 GB, and the wire length is 1,461,516 um. The passes ran on 4 busy threads for long stretches, which points at a few slow regions, not yet located.
 
+Final views before the ECO
+--------------------------
+
+``make top-final TOP_FINAL_INPUT=route`` took 12 minutes on 4 threads, and the GDS and picture followed. Its report times the routed top with the estimated wires of global routing, like the stages before it::
+
+    [INFO FLW-0042] final: setup top registers and outputs     13722 endpoints  WNS    -11.1 ps  TNS      -28.4 ps  failing 6
+    [INFO FLW-0042] final: hold top registers and outputs     13713 endpoints  WNS    -16.2 ps  TNS     -155.7 ps  failing 33
+    [INFO FLW-0042] final: setup link words to tiles            1472 endpoints  WNS     93.5 ps  TNS        0.0 ps  failing 0
+    [INFO FLW-0042] final: hold link words to tiles            1472 endpoints  WNS     20.7 ps  TNS        0.0 ps  failing 0
+    [INFO FLW-0042] final: setup configuration to tiles         1488 endpoints  WNS    198.7 ps  TNS        0.0 ps  failing 0
+
+.. list-table:: run D, global route against the final views before the ECO (estimated wires)
+   :header-rows: 1
+
+   * - Figure
+     - global route, repaired
+     - final, routed
+   * - setup at SS, top's registers and outputs
+     - -11.1 ps, 7 failing
+     - -11.1 ps, 6 failing
+   * - hold at SS
+     - -8.7 ps
+     - -8.5 ps
+   * - hold at FF
+     - -11.6 ps, 62 failing
+     - -16.2 ps, 33 failing
+   * - links into the tiles, setup and hold
+     - +93.7 ps, +20.6 ps
+     - +93.5 ps, +20.7 ps
+   * - worst slew to its limit
+     - -39.6 ps
+     - -39.6 ps
+   * - decap and fill cells
+     - 0
+     - 154,425 and 34,268
+
 Not checked
 -----------
 

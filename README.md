@@ -4,7 +4,7 @@ Sotol-TIV finds isolated tau candidates among the tracks of each bunch crossing 
 
 ![Floorplan of the routed top](doc/images/tiv_top.png)
 
-The routed top of record r11 as built, 476.71 x 409.86 um: the sixteen tiles (blue) in three bands, the top's logic cells (orange) in the channels, the south strip and the east strip, and the keep-out (red outline), which holds no cell. Drawn by `make top-picture` (`flow/scripts/top_picture.py`) from `build/tiv_top/final.gds`. The layout of r13 has not reached its GDS.
+The routed top of record r15 as built, 476.71 x 409.86 um, before its ECO: the sixteen tiles (blue) in three bands, the top's logic cells (orange) in the channels, the south strip and the east strip, and the keep-out (red outline), which holds no cell. Drawn by `make top-picture` (`flow/scripts/top_picture.py`) from `build/tiv_top/final.gds` of that run, with the flow of commit 80e0d18.
 
 ## Targets
 
@@ -46,7 +46,7 @@ Closed:
 - The top's abstract opens M1 to M5 exactly over the keep-out, and the own check of the fit around the monitor (`make check-monitor-fit`) passes every item on r11's layout. Each own check has a `[[fault]]` entry in `signoff/tiv_top.toml`.
 
 Open:
-- The top is not signed off on the current RTL. Run D of r14, the current flow up to global route, is now routed in detail with 0 violations (record r15, 18,824 s on 12 threads), and its final views are being taken from the routed database. The ECO round, with the new trim of the tiles' clock pins, has not run on it, and flat timing, sign-off's timing and the own checks of the routed top have no result yet. Its global route read setup -11.1 ps on 7 endpoints and hold -11.6 ps at FF on 62 link ports. The last sign-off (r11) is in `signoff/pending`.
+- The top is not signed off on the current RTL. Run D of r14, the current flow up to global route, is now routed in detail with 0 violations (record r15, 18,824 s on 12 threads), and its final views were taken from the routed database. The final stage's report, with estimated wires, reads setup -11.1 ps at SS on 6 endpoints of the top's own registers and outputs, hold -8.5 ps at SS and -16.2 ps at FF on 33 endpoints, and every group into the tiles met (links +93.5 ps setup, +20.7 ps hold). The ECO round, with the new trim of the tiles' clock pins, has not run on it, and flat timing, sign-off's timing and the own checks of the routed top had no result when this was written. The last sign-off (r11) is in `signoff/pending`.
 - Clock structure: the two trees still share nothing after the clock pin. The registers' tree leaves a few registers more than 50 ps after the mean at SS (35 on A's placement) and more at FF (199), where its delay cells give relatively less. The own check `make clock-skew` has not run on a routed top since r11, where it failed.
 - Accuracy of the tile's views: the 80 ps input edge should bring setup within 10 ps of flat timing on the input classes, but `make view-accuracy` has not run on a layout with these views; the candidate outputs read 11.5 to 12.6 ps optimistic on r11.
 - Flat timing, the view comparison, the top's scan shift and the own checks of the routed top have not run on the current RTL, which has no routed top yet. The top's hand-off views are not committed, and `make top-view-accuracy`, which compares the top's own Liberty views with flat timing on every port class, has not run on a routed top.
