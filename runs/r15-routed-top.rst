@@ -89,7 +89,22 @@ Final views before the ECO
      - 0
      - 154,425 and 34,268
 
+Clock skew of the routed top
+----------------------------
+
+``make clock-skew`` on the final views, with the extracted wires, fails at both corners, as expected before the ECO balances the trees::
+
+    FAIL  clock skew SS: mean 589.1 ps, tiles from +59.2 to +111.4 ps, spread 52.1 ps, 16 of 16 beyond 30.0 ps
+    FAIL  clock skew FF: mean 382.7 ps, tiles from +37.2 to +84.0 ps, spread 46.8 ps, 16 of 16 beyond 30.0 ps
+
+Extracted, the registers' tree reads 51.7 ps faster at SS than with the estimated wires (mean 640.8 ps), as r11's did, which the ECO's root balancing takes up. The tiles spread over 52.1 ps at SS, against 56.5 ps at global route, so the balancing of the roots alone cannot bring every tile within 30 ps, and the trim of the tile pins is needed.
+
+Tile sign-off
+-------------
+
+With the procedures shared and the tile rebuilt to the same layout, ``signoff run signoff/tiv_tile.toml --record`` ended with SIGNOFF PASS tiv_tile, 28 passed, at commit 80e0d18.
+
 Not checked
 -----------
 
-The ECO round, with the trim of the tiles' clock pins, has not run on a routed database, so the trim is shown only on D's global route with estimated parasitics, where ``insert_buffer`` also needed a placement check ahead of it in the session. Flat timing, sign-off's timing, the clock-skew check, both view-accuracy checks and the scan shift of the routed top had not finished when this record was written, and the top's hand-off views of this layout are not committed. The tile-level ``make view-accuracy`` has not run since its script gained the top's level. The slow regions of the detailed route were not located.
+The ECO round, with the trim of the tiles' clock pins, has not run on a routed database, so the trim is shown only on D's global route with estimated parasitics, where ``insert_buffer`` also needed a placement check ahead of it in the session. Flat timing, sign-off's timing, both view-accuracy checks and the scan shift of the routed top had not finished when this record was written, and were stopped, and the top's hand-off views of this layout are not committed. The tile-level ``make view-accuracy`` has not run since its script gained the top's level. The slow regions of the detailed route were not located.
