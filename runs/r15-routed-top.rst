@@ -99,6 +99,18 @@ Clock skew of the routed top
 
 Extracted, the registers' tree reads 51.7 ps faster at SS than with the estimated wires (mean 640.8 ps), as r11's did, which the ECO's root balancing takes up. The tiles spread over 52.1 ps at SS, against 56.5 ps at global route, so the balancing of the roots alone cannot bring every tile within 30 ps, and the trim of the tile pins is needed.
 
+Sign-off's timing of the routed top
+-----------------------------------
+
+``signoff run signoff/tiv_top.toml --only timing`` on the final views before the ECO, with the tile's Liberty views (``build/signoff/r15_timing``), had these results when this record was written (its clocks check had not ended)::
+
+    fail setup/func/SS: -0.064044 ns, g_sector[15].u_link_stage.link_valid[1]$_DFF_P_/QN to u_status_counters.accepted_count[7]$_SDFF_PN0_/D; 78 of 16607 endpoints miss
+    fail hold/func/FF: -0.034936 ns, g_sector[11].u_link_stage.link_word[52]$_DFF_P_/QN to g_sector[11].u_tile/trk_word[52]; 162 of 16602 endpoints miss
+    fail hold/shift/FF: -0.074245 ns, tile_scan_in[9] to g_sector[1].u_tile/scan_in[1]; 203 of 16734 endpoints miss
+    fail slew/func/SS: 392 pins over; worst g_sector[0].u_tile/trk_word[27] 0.1421 ns (at most 0.08)
+
+Setup misses by 64.0 ps where the estimated wires read -11.1 ps, on a path from the north band's link registers to the counters in the south strip. The 392 slew misses at SS are tile link pins over the 80 ps that the tile's views now state as each input's ``max_transition``; the flow's repair so far held only the cells' own limits there. These, the hold misses at the link ports at FF and the shift hold of the tiles' scan inputs are for the ECO round, which has not run.
+
 Tile sign-off
 -------------
 
@@ -107,4 +119,4 @@ With the procedures shared and the tile rebuilt to the same layout, ``signoff ru
 Not checked
 -----------
 
-The ECO round, with the trim of the tiles' clock pins, has not run on a routed database, so the trim is shown only on D's global route with estimated parasitics, where ``insert_buffer`` also needed a placement check ahead of it in the session. Flat timing, sign-off's timing, both view-accuracy checks and the scan shift of the routed top had not finished when this record was written, and were stopped, and the top's hand-off views of this layout are not committed. The tile-level ``make view-accuracy`` has not run since its script gained the top's level. The slow regions of the detailed route were not located.
+The ECO round, with the trim of the tiles' clock pins, has not run on a routed database, so the trim is shown only on D's global route with estimated parasitics, where ``insert_buffer`` also needed a placement check ahead of it in the session. Flat timing, the rest of sign-off, both view-accuracy checks and the scan shift of the routed top had not finished when this record was written, and were stopped, and the top's hand-off views of this layout are not committed. The tile-level ``make view-accuracy`` has not run since its script gained the top's level. The slow regions of the detailed route were not located.
