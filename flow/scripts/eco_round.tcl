@@ -21,7 +21,10 @@ if {[llength [info procs before_repair]]} {
 # repair, then a buffer in front of each hold endpoint that repair leaves
 # A level whose routed wires break the slew limits repairs them first.
 if {[info exists eco_max_wire_length]} {
-  repair_design -max_wire_length $eco_max_wire_length
+  if {![info exists eco_slew_margin]} {
+    set eco_slew_margin 0
+  }
+  repair_design -max_wire_length $eco_max_wire_length -slew_margin $eco_slew_margin
 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 if {[llength [info procs repair_hold]]} {

@@ -86,10 +86,10 @@ proc pad_chain {leaf} {
   return $pads
 }
 # remove_buffers with no instance that it matches strips every buffer, so the name is checked first
-proc remove_pad {pad} {
+proc remove_clock_buffer {pad} {
   set name [$pad getName]
   if {[llength [get_cells $name]] != 1} {
-    utl::error FLW 147 "pad cell $name is not found by the timer"
+    utl::error FLW 147 "clock buffer $name is not found by the timer"
   }
   set block [ord::get_db_block]
   set loads {}
@@ -100,7 +100,7 @@ proc remove_pad {pad} {
   }
   remove_buffers [get_cells $name]
   if {[$block findInst $name] ne "NULL"} {
-    utl::error FLW 148 "pad cell $name was not removed"
+    utl::error FLW 148 "clock buffer $name was not removed"
   }
   # the merged net runs to the pad's loads now, so it is routed again
   foreach load $loads {
@@ -143,7 +143,7 @@ proc trim_tile_pins {} {
         if {$best ne ""} {
           utl::info FLW 144 [format "%s: %s taken out, %+.1f ps at SS and %+.1f ps at FF from the tiles' mean" \
             $pin [$best getName] [dict get $deviation SS] [dict get $deviation FF]]
-          remove_pad $best
+          remove_clock_buffer $best
           incr removed
           incr acted
           continue
@@ -171,10 +171,11 @@ proc trim_tile_pins {} {
 # registers' tree of r11 read 73 ps faster at SS (mean 592.1 -> 519.3 ps) and
 # the tiles' tree 10 to 30 ps, so the tiles' registers lay 48 to 79 ps after
 # the top's mean. Delay cells go ahead of whichever root is early, as when the
-# trees were built, until the tiles' registers lie within the tolerance of
-# the top's mean at SS with the extracted wires.
+# trees were built, until the tiles' registers lie as close to the top's
+# mean at SS and FF as whole cells take them, with the extracted wires.
 proc before_repair {} {
-  global clock_balance_tolerance max_clock_delay_cells clock_delay_cell
+  global max_clock_delay_cells clock_delay_cell before
+  set ::routed_cells $before
   trim_tile_pins
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -227,20 +228,49 @@ proc before_repair {} {
   set location [[$tile_root getBBox] xMin]
   set location [list [expr {$location / double($dbu)}] [expr {[[$tile_root getBBox] yMin] / double($dbu)}]]
 
+  # A delay cell takes about 24 ps at SS and less at FF, where the tiles'
+  # tree gains on the registers': balanced at SS alone, r16 stopped at +11.1
+  # ps there with the tiles' registers +12.2 to +35.8 ps after the mean at FF.
+  # Cells go ahead of the early root while they lower the worst offset of any
+  # tile's registers at SS or FF; the one that raises it is taken out again.
+  proc balance_state {} {
+    set offsets {}
+    foreach corner {SS FF} {
+      lappend offsets {*}[lmap entry [tile_register_offsets $corner] {lindex $entry 0}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    set worst [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+    return [list $mean $worst]
+  }
   set inserted 0
+  set previous ""
   while {1} {
-    set offsets [lmap entry [tile_register_offsets SS] {lindex $entry 0}]
-    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
-    utl::info FLW 127 [format "extracted: tiles' registers %+.1f ps from the top's mean at SS after %d delay cells" $offset $inserted]
-    if {abs($offset) <= $clock_balance_tolerance} break
+    lassign [balance_state] offset worst
+    utl::info FLW 127 [format "extracted: tiles' registers %+.1f ps from the top's mean at SS and FF together, at most %.1f ps, after %d delay cells" \
+      $offset $worst $inserted]
+    if {$previous ne "" && $worst >= $previous} {
+      incr inserted -1
+      remove_clock_buffer [$block findInst $last_cell]
+      lassign [balance_state] offset worst
+      utl::info FLW 152 [format "extracted: tiles' registers %+.1f ps from the top's mean, at most %.1f ps, after %d delay cells, the closest that whole cells reach" \
+        $offset $worst $inserted]
+      break
+    }
+    set previous $worst
     if {$inserted >= $max_clock_delay_cells} {
       utl::error FLW 128 "the clock trees are still [format %.1f $offset] ps apart after $inserted delay cells"
     }
     set loads [expr {$offset < 0 ? [list [$tile_root findITerm A]] : $register_roots}]
     set net [[lindex $loads 0] getNet]
+    # the resizer may append a number to the name given, so the new cell is found as the one that drives the loads now
     insert_buffer -buffer_cell $clock_delay_cell -net [$net getName] \
       -load_pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
       -location $location -buffer_name eco_clk_delay_$inserted -net_name eco_clk_delay_$inserted
+    set last_cell [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+    if {![string match eco_clk_delay_* [$last_cell getName]]} {
+      utl::error FLW 153 "the delay cell inserted ahead of [[[lindex $loads 0] getInst] getName] is not found"
+    }
+    set last_cell [$last_cell getName]
     incr inserted
   }
   tile_clock_report eco_balanced

@@ -35,12 +35,17 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # Operation leaves the scan inputs untimed, but shift checks their hold like
-# any other input's, so hold is repaired with that exception lifted.
+# any other input's, so hold is repaired with that exception lifted. Their
+# setup budget in operation then left no room for the delay (sector 2's first
+# scan input stayed at -10.0 ps in r16), while shift gives them 6 ns, so
+# setup from them is left out of that pass.
 proc repair_hold {} {
   global hold_margin sdc_file hold_delay_cells
   unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $hold_margin -repair_tns 100
-  unset_path_exceptions -from [get_ports {scan_in[*] tile_scan_in[*]}]
+  set scan_inputs [get_ports {scan_in[*] tile_scan_in[*]}]
+  unset_path_exceptions -from $scan_inputs
+  set_false_path -setup -from $scan_inputs
   repair_timing -hold -hold_margin $hold_margin -repair_tns 100
   read_constraints $sdc_file
   set_dont_use $hold_delay_cells
@@ -57,6 +62,8 @@ proc gather_hold_buffers {} {
   set moved 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    # on a routed database only the round's new buffers move
+    if {[info exists ::routed_cells] && [dict exists $::routed_cells $name]} continue
     set hold [string match hold* $name]
     if {!$hold && ![string match input* $name]} continue
     if {!$hold} {

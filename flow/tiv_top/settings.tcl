@@ -134,6 +134,10 @@ set eco_route_rounds 3
 # to 0.360 ns at SS, record r11), which the repair at global route had not
 # seen, so the ECO round repairs slew too, with the placement's wire length.
 set eco_max_wire_length $repeater_distance
+# Extracted, the routed top of r15 read 392 tile link pins over the 80 ps
+# max_transition of the tile's views at SS (up to 142.1 ps), so the ECO's slew
+# repair leaves a margin, in percent of the limit, for the nets it reroutes.
+set eco_slew_margin 10
 set eco_stop_on_violations 0
 
 # global route
