@@ -346,3 +346,13 @@ Each row is a run that decided something. Setup and hold are the worst slack at 
      -
      - 0 routing violations
      -
+   * - r16
+     - aadfa71, ECO on r15
+     - top, ECO round on the routed database
+     - ECO detailed route, not converged
+     - -159.1 ps (after the route, over unfinished wiring)
+     -
+     - -15.9 ps (FF), -27.4 ps (SS)
+     -
+     - 9,290 routing violations
+     -

@@ -46,6 +46,7 @@ Closed:
 - The top's abstract opens M1 to M5 exactly over the keep-out, and the own check of the fit around the monitor (`make check-monitor-fit`) passes every item on r11's layout. Each own check has a `[[fault]]` entry in `signoff/tiv_top.toml`.
 
 Open:
+- The ECO round ran once on the routed top of r15 (record r16, commit aadfa71) and did not land: its root balancing took the tiles' registers to within 24.7 ps of the top's mean at SS and FF (84.2 ps before), its repair met setup and hold before routing, and link hold read +22.2 ps after it, but its incremental detailed route stalled at 9,290 violations, so its timing after the route (-159.1 ps of setup) is read over unfinished wiring. The cause of the slow routing of this layout is not found.
 - The top is not signed off on the current RTL. Run D of r14, the current flow up to global route, is now routed in detail with 0 violations (record r15, 18,824 s on 12 threads), and its final views were taken from the routed database. The final stage's report, with estimated wires, reads setup -11.1 ps at SS on 6 endpoints of the top's own registers and outputs, hold -8.5 ps at SS and -16.2 ps at FF on 33 endpoints, and every group into the tiles met (links +93.5 ps setup, +20.7 ps hold). Sign-off's timing check on these views, with the extracted wires, reads setup -64.0 ps at SS on 78 endpoints (north band's link valid bits into the counters), hold -34.9 ps at FF on 162 endpoints, shift hold -74.2 ps on the tiles' scan inputs, and 392 tile link pins over the 80 ps input edge that the tile's views now state. The ECO round, with the new trim of the tiles' clock pins, has not run on it, and flat timing, sign-off's timing and the own checks of the routed top had no result when this was written. The last sign-off (r11) is in `signoff/pending`.
 - Clock structure: the two trees still share nothing after the clock pin. The registers' tree leaves a few registers more than 50 ps after the mean at SS (35 on A's placement) and more at FF (199), where its delay cells give relatively less. On the routed top of r15 before its ECO, `make clock-skew` fails: with the extracted wires the tiles' registers lie +59.2 to +111.4 ps after the top's mean at SS and +37.2 to +84.0 ps at FF, a spread of 52.1 ps, which the ECO's trim and root balancing are to take up.
 - Accuracy of the tile's views: the 80 ps input edge should bring setup within 10 ps of flat timing on the input classes, but `make view-accuracy` has not run on a layout with these views; the candidate outputs read 11.5 to 12.6 ps optimistic on r11.
