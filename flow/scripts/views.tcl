@@ -117,7 +117,10 @@ if {![file exists $spef]} {
 }
 read_spef $spef
 
-# Liberty with this corner alone, the clock taken at the tile pin
+# Liberty with this corner alone, the clock taken at the tile pin, with an
+# early twin of each clock-to-output arc, since the parent times hold from the
+# tile's outputs with the arc's delay and the latest path gives it
 source flow/scripts/timing_views.tcl
 set suffix [string tolower $view_corner]
 write_view_liberty ${design}_$suffix $design $views/${design}_$suffix.lib
+add_early_output_arcs $views/${design}_$suffix.lib
