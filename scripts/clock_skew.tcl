@@ -1,13 +1,10 @@
+source scripts/own_checks.tcl
+
 set tile_master tiv_tile
 set tile_count 16
 set clock_port clk
 
-foreach name {TOP_DB TOP_SPEF TILE_LIB SDC CORNER TOLERANCE_PS OUT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "FAIL  $name is not set"
-    exit 1
-  }
-}
+require_env {TOP_DB TOP_SPEF TILE_LIB SDC CORNER TOLERANCE_PS OUT}
 set corner [string toupper $::env(CORNER)]
 set tolerance $::env(TOLERANCE_PS)
 set out_dir $::env(OUT)
@@ -16,53 +13,11 @@ set session "clock skew $corner"
 set summary [open $out_dir/skew_[string tolower $corner].txt w]
 set failures 0
 
-proc note {line} {
-  puts $line
-  puts $::summary $line
-  flush $::summary
-}
-
-proc result {passed line} {
-  if {$passed} {
-    note "ok    $line"
-  } else {
-    incr ::failures
-    note "FAIL  $line"
-  }
-}
-
-proc abort {line} {
-  result 0 "$::session: $line"
-  close $::summary
-  exit 1
-}
-
-# a warning while reading means a name of one file that the other lacks
-proc read_quietly {label script} {
-  utl::teeStringBegin
-  set status [catch {uplevel #0 $script} message]
-  set messages [utl::teeStringEnd]
-  if {$status} {
-    abort "$label: $message"
-  }
-  set warnings [regexp -all -inline -line {^\[WARNING.*$} $messages]
-  if {[llength $warnings]} {
-    abort "$label: [llength $warnings] warnings, the first: [lindex $warnings 0]"
-  }
-}
-
-proc ps {value} {
-  return [format %.1f $value]
-}
-
 if {![string is double -strict $tolerance] || $tolerance <= 0} {
   abort "TOLERANCE_PS '$tolerance' is not a positive number of ps"
 }
 foreach name {TOP_DB TOP_SPEF TILE_LIB SDC} {
-  set file $::env($name)
-  if {![file isfile $file] || ![file readable $file] || [file size $file] == 0} {
-    abort "$name $file is missing, unreadable or empty"
-  }
+  require_file $name
 }
 
 # tile insertion delay, rise, from the view's clock pin
@@ -103,15 +58,9 @@ set insertion_mid [expr {($insertion_min + $insertion_max) / 2}]
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 
 # cells and the tile's view at one corner
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-source $platform_dir/liberty_suppressions.tcl
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 define_corners $corner
-foreach vt {LVT RVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_quietly "cell Liberty" [list read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz]
-  }
-  read_quietly "cell Liberty" [list read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
-}
+read_cell_liberty $corner
 read_quietly TILE_LIB [list read_liberty $::env(TILE_LIB)]
 read_quietly TOP_DB [list read_db $::env(TOP_DB)]
 read_quietly TOP_SPEF [list read_spef $::env(TOP_SPEF)]
@@ -186,33 +135,7 @@ foreach net [$block getNets] {
     dict set clock_nets [string map {\\ ""} [$net getName]] 1
   }
 }
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set annotation_file [open $out_dir/skew_[string tolower $corner]_annotation.txt w]
-puts -nonewline $annotation_file $annotation
-close $annotation_file
-set unannotated {}
-set partial {}
-set section ""
-foreach line [split $annotation \n] {
-  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
-    set section unannotated
-    set unannotated_count $count
-  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
-    set section partial
-    set partial_count $count
-  } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
-    lappend $section $name
-  } elseif {[regexp {^  (\S+)$} $line] && $section eq "partial"} {
-  } elseif {[string trim $line] ne ""} {
-    abort "report_parasitic_annotation: unparsed line '$line'"
-  }
-}
-if {![info exists unannotated_count] || ![info exists partial_count]
-    || [llength $unannotated] != $unannotated_count || [llength $partial] != $partial_count} {
-  abort "report_parasitic_annotation: counts and lists do not agree"
-}
+lassign [unannotated_drivers $out_dir/skew_[string tolower $corner]_annotation.txt] unannotated partial
 set bare {}
 foreach name [concat $unannotated $partial] {
   if {[string first / $name] < 0} {

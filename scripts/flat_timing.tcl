@@ -1,12 +1,9 @@
+source scripts/own_checks.tcl
+
 set tile_master tiv_tile
 set tile_count 16
 
-foreach name {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF OUT CORNER MODE} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "FAIL  $name is not set"
-    exit 1
-  }
-}
+require_env {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF OUT CORNER MODE}
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set out_dir $::env(OUT)
@@ -17,72 +14,19 @@ set paths_file $out_dir/${mode}_[string tolower $corner]_paths.txt
 file delete $paths_file
 set failures 0
 
-proc note {line} {
-  puts $line
-  puts $::summary $line
-  flush $::summary
-}
-
-proc result {passed line} {
-  if {$passed} {
-    note "ok    $line"
-  } else {
-    incr ::failures
-    note "FAIL  $line"
-  }
-}
-
-proc abort {line} {
-  result 0 "$::session: $line"
-  close $::summary
-  exit 1
-}
-
-# a warning while reading means a name of one file that the other lacks
-proc read_quietly {label script} {
-  sta::redirect_string_begin
-  set status [catch {uplevel #0 $script} message]
-  set messages [sta::redirect_string_end]
-  puts -nonewline $messages
-  if {$status} {
-    abort "$label: $message"
-  }
-  set warnings [regexp -all -inline -line {^Warning.*$} $messages]
-  if {[llength $warnings]} {
-    abort "$label: [llength $warnings] warnings, the first: [lindex $warnings 0]"
-  }
-}
-
-proc ps {value} {
-  return [format %.1f $value]
-}
-
-proc timed {slack} {
-  return [expr {[string is double -strict $slack] && abs($slack) < 1e20}]
-}
-
 foreach name {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF} {
-  set file $::env($name)
-  if {![file isfile $file] || ![file readable $file] || [file size $file] == 0} {
-    abort "$name $file is missing, unreadable or empty"
-  }
+  require_file $name
 }
 if {![file isfile constraints/tiv_top_$mode.sdc]} {
   abort "no constraints for mode $mode"
 }
 
 # cells at one corner, the tile as its netlist
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
 # the platform's own suppression, for timing groups on output pins
 suppress_msg 1212
 # clk and pclk share no period, and their crossings are bounded by set_max_delay
 suppress_msg 1010
-foreach vt {LVT RVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_quietly "cell Liberty" [list read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz]
-  }
-  read_quietly "cell Liberty" [list read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
-}
+read_cell_liberty $corner
 read_quietly TILE_NETLIST [list read_verilog $::env(TILE_NETLIST)]
 read_quietly TOP_NETLIST [list read_verilog $::env(TOP_NETLIST)]
 read_quietly "link" {link_design -no_black_boxes tiv_top}
@@ -106,56 +50,7 @@ foreach name $tile_names {
 
 # An unused input port or an open tile output has no wire to extract and
 # nothing timed behind it, so a driver without loads is listed but passes.
-proc wire_loads {pin} {
-  set count 0
-  foreach vertex [$pin vertices] {
-    set edges [$vertex out_edge_iterator]
-    while {[$edges has_next]} {
-      if {[[$edges next] role] eq "wire"} {
-        incr count
-      }
-    }
-    $edges finish
-  }
-  return $count
-}
-
-proc named_pin {name} {
-  if {[string first / $name] < 0} {
-    set port [get_ports -quiet $name]
-    return [expr {$port eq "" ? "" : [sta::get_port_pin $port]}]
-  }
-  return [get_pins -quiet $name]
-}
-
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set annotation_file [open $out_dir/${mode}_[string tolower $corner]_annotation.txt w]
-puts -nonewline $annotation_file $annotation
-close $annotation_file
-set unannotated {}
-set partial {}
-set section ""
-foreach line [split $annotation \n] {
-  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
-    set section unannotated
-    set unannotated_count $count
-  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
-    set section partial
-    set partial_count $count
-  } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
-    lappend $section $name
-  } elseif {[regexp {^  (\S+)$} $line] && $section eq "partial"} {
-    # a load that the driver's parasitics miss
-  } elseif {[string trim $line] ne ""} {
-    abort "report_parasitic_annotation: unparsed line '$line'"
-  }
-}
-if {![info exists unannotated_count] || ![info exists partial_count]
-    || [llength $unannotated] != $unannotated_count || [llength $partial] != $partial_count} {
-  abort "report_parasitic_annotation: counts and lists do not agree"
-}
+lassign [unannotated_drivers $out_dir/${mode}_[string tolower $corner]_annotation.txt] unannotated partial
 set loaded {}
 set open {}
 foreach name $unannotated {
@@ -170,7 +65,7 @@ foreach name $unannotated {
   }
 }
 result [expr {![llength $loaded] && ![llength $partial]}] \
-  "parasitics: $unannotated_count unannotated drivers, [llength $loaded] of them with loads, $partial_count partially annotated"
+  "parasitics: [llength $unannotated] unannotated drivers, [llength $loaded] of them with loads, [llength $partial] partially annotated"
 foreach {label names} [list "with loads" $loaded "partially annotated" $partial "without loads, not timed" $open] {
   if {[llength $names]} {
     note "      [llength $names] $label: [join [lrange $names 0 3] {, }][expr {[llength $names] > 4 ? ", ..." : ""}]"

@@ -1,5 +1,6 @@
 #!/bin/bash
 set -o pipefail
+source scripts/own_checks.sh || { echo "FAIL  scripts/own_checks.sh cannot be read from $PWD"; exit 1; }
 
 # LEVEL=tile times the tile's views in the top, LEVEL=top the top's own
 LEVEL=${LEVEL:-tile}
@@ -22,7 +23,7 @@ mkdir -p "$OUT"
 summary=$OUT/summary.txt
 rm -f "$summary"
 
-# A flat table is kept while its inputs, level and script are unchanged, since
+# A flat table is kept while its inputs, level and scripts are unchanged, since
 # a flat session takes about 7 GB and several minutes and the netlists do not
 # change when only the views do. REUSE_FLAT=0 times it again.
 script=scripts/view_accuracy.tcl
@@ -33,7 +34,9 @@ flat_current() {
     grep -qxF "$(printf 'source\t%s\t%s\t%s\t%s' "$name" "${!name}" "$(stat -c %s "${!name}")" "$(stat -c %Y "${!name}")")" "$table" || return 1
   done
   grep -qxF "$(printf 'source\tlevel\t%s' "$LEVEL")" "$table" || return 1
-  grep -qxF "$(printf 'source\tscript\t%s\t%s\t%s' $script "$(stat -c %s $script)" "$(stat -c %Y $script)")" "$table"
+  for file in $script scripts/own_checks.tcl; do
+    grep -qxF "$(printf 'source\tscript\t%s\t%s\t%s' $file "$(stat -c %s $file)" "$(stat -c %Y $file)")" "$table" || return 1
+  done
 }
 
 session() {
@@ -85,9 +88,4 @@ for mode in $MODES; do
   done
 done
 
-if [ $status -eq 0 ]; then
-  echo "ok    $check: $VIEWS within the bound of flat timing at $CORNERS in $MODES" | tee -a "$summary"
-else
-  echo "FAIL  $check: $VIEWS, see $summary" | tee -a "$summary"
-fi
-exit $status
+finish "$check: $VIEWS within the bound of flat timing at $CORNERS in $MODES" "$check: $VIEWS, see $summary"

@@ -1,3 +1,5 @@
+source scripts/own_checks.tcl
+
 set tile_master tiv_tile
 set tile_count 16
 set bound 10.0
@@ -39,12 +41,7 @@ set classes [dict get $level_classes $level]
 # removal of the resets is not checked, so neither model may time their hold
 set untimed_checks [dict get {tile {} top {reset hold apb_reset hold}} $level]
 
-foreach name {MODEL CORNER OUT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "FAIL  $name is not set"
-    exit 1
-  }
-}
+require_env {MODEL CORNER OUT}
 set model $::env(MODEL)
 set corner [string toupper $::env(CORNER)]
 set out_dir $::env(OUT)
@@ -52,26 +49,14 @@ set mode [expr {[info exists ::env(MODE)] && $::env(MODE) ne "" ? $::env(MODE) :
 set suffix ${mode}_[string tolower $corner]
 file mkdir $out_dir
 
-proc ps {value} {
-  return [format %.1f $value]
-}
-
 # comparison of the two tables of one corner
 if {$model eq "compare"} {
   set failures 0
-  set report [open $out_dir/compare_$suffix.txt w]
-  proc note {line} {
-    puts $line
-    puts $::report $line
-  }
-  proc fail {line} {
-    incr ::failures
-    note "FAIL  $line"
-  }
+  set summary [open $out_dir/compare_$suffix.txt w]
   foreach side {view flat} {
     set file $out_dir/${side}_$suffix.tsv
     if {![file isfile $file]} {
-      fail "$corner $mode: no $side table $file"
+      result 0 "$corner $mode: no $side table $file"
       continue
     }
     set channel [open $file]
@@ -90,17 +75,17 @@ if {$model eq "compare"} {
           set complete 1
         }
         default {
-          fail "$corner $mode: unparsed line in $file: '$line'"
+          result 0 "$corner $mode: unparsed line in $file: '$line'"
         }
       }
     }
     close $channel
     if {!$complete} {
-      fail "$corner $mode: the $side table ends without its end line"
+      result 0 "$corner $mode: the $side table ends without its end line"
     }
   }
   if {$failures} {
-    close $report
+    close $summary
     exit 1
   }
   foreach side {view flat} {
@@ -138,7 +123,7 @@ if {$model eq "compare"} {
       }
       set groups [lsort -dictionary [dict keys $named]]
       if {![llength $groups]} {
-        fail [format "%-14s no ports in either table" $class]
+        result 0 [format "%-14s no ports in either table" $class]
         continue
       }
     }
@@ -155,7 +140,7 @@ if {$model eq "compare"} {
           }
         }
         if {[llength $timed]} {
-          fail [format "%-14s %-6s timed, although the constraints leave it untimed: %s" $class $check [join $timed {; }]]
+          result 0 [format "%-14s %-6s timed, although the constraints leave it untimed: %s" $class $check [join $timed {; }]]
         } else {
           note [format "ok    %-14s %-6s untimed in both models, as the constraints set" $class $check]
         }
@@ -201,18 +186,18 @@ if {$model eq "compare"} {
         if {[llength $untimed] > 16} {
           lappend listed "[expr {[llength $untimed] - 16}] more"
         }
-        fail [format "%-14s %-6s no timed path: %s" $class $check [join $listed {; }]]
+        result 0 [format "%-14s %-6s no timed path: %s" $class $check [join $listed {; }]]
       }
       if {$worst_difference eq ""} {
         if {![llength $untimed]} {
-          fail [format "%-14s %-6s no timed path in either model" $class $check]
+          result 0 [format "%-14s %-6s no timed path in either model" $class $check]
         }
         continue
       }
       set line [format "%-14s %-6s %${width}s %10s %10s %10s" $class $check $worst_group \
         [ps $worst_view] [ps $worst_flat] [ps $worst_difference]]
       if {$worst_difference > $bound} {
-        fail "$line  view optimistic by more than [ps $bound] ps"
+        result 0 "$line  view optimistic by more than [ps $bound] ps"
       } else {
         note "ok    $line"
       }
@@ -223,7 +208,7 @@ if {$model eq "compare"} {
   } else {
     note "ok    $corner $mode: every class within [ps $bound] ps of flat timing"
   }
-  close $report
+  close $summary
   exit [expr {$failures ? 1 : 0}]
 }
 
@@ -246,6 +231,7 @@ set paths_file $out_dir/${model}_${suffix}_paths.txt
 file delete $table_file $paths_file
 set table [open $table_file w]
 
+# A timing session writes its table and no summary, and a table cut short is removed.
 proc abort {line} {
   puts "FAIL  $::model $::corner $::mode: $line"
   close $::table
@@ -257,53 +243,25 @@ foreach name $inputs {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     abort "$name is not set"
   }
+  require_file $name
   set file $::env($name)
-  if {![file isfile $file] || ![file readable $file] || [file size $file] == 0} {
-    abort "$name $file is missing, unreadable or empty"
-  }
   puts $table "source\t$name\t$file\t[file size $file]\t[file mtime $file]"
 }
-set script [info script]
 puts $table "source\tlevel\t$level"
-puts $table "source\tscript\t$script\t[file size $script]\t[file mtime $script]"
+foreach script [list [info script] scripts/own_checks.tcl] {
+  puts $table "source\tscript\t$script\t[file size $script]\t[file mtime $script]"
+}
 set sdc constraints/tiv_top_$mode.sdc
 if {![file isfile $sdc]} {
   abort "no constraints for mode $mode"
 }
 
-# A warning while reading means a name of one file that the other lacks,
-# unless the command excused names it as expected.
-proc read_quietly {label script {excused {}}} {
-  sta::redirect_string_begin
-  set status [catch {uplevel #0 $script} message]
-  set messages [sta::redirect_string_end]
-  puts -nonewline $messages
-  if {$status} {
-    abort "$label: $message"
-  }
-  set warnings {}
-  foreach warning [regexp -all -inline -line {^Warning.*$} $messages] {
-    if {$excused eq "" || ![{*}$excused $warning]} {
-      lappend warnings $warning
-    }
-  }
-  if {[llength $warnings]} {
-    abort "$label: [llength $warnings] warnings, the first: [lindex $warnings 0]"
-  }
-}
-
 # cells at one corner
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
 # the platform's own suppression, for timing groups on output pins
 suppress_msg 1212
 # clk and pclk share no period, and their crossings are bounded by set_max_delay
 suppress_msg 1010
-foreach vt {LVT RVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_quietly "cell Liberty" [list read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz]
-  }
-  read_quietly "cell Liberty" [list read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
-}
+read_cell_liberty $corner
 
 # the wrapper has the ports of the top's cell, each joined to its pin
 proc write_wrapper {file cell_name} {
@@ -367,21 +325,6 @@ if {$wrapped} {
   }
 }
 
-# wire edges out of a pin
-proc wire_loads {pin} {
-  set count 0
-  foreach vertex [$pin vertices] {
-    set edges [$vertex out_edge_iterator]
-    while {[$edges has_next]} {
-      if {[[$edges next] role] eq "wire"} {
-        incr count
-      }
-    }
-    $edges finish
-  }
-  return $count
-}
-
 # parasitics; the wrapper's nets only join each port to its pin, and have no wire
 if {!$wrapped} {
   read_quietly TOP_SPEF [list read_spef $::env(TOP_SPEF)]
@@ -390,35 +333,13 @@ if {!$wrapped} {
       read_quietly "TILE_SPEF at sector $sector" [list read_spef -path [get_full_name $tile] $::env(TILE_SPEF)]
     }
   }
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-  set unannotated {}
-  set partial 0
-  set section ""
-  foreach line [split $annotation \n] {
-    if {[regexp {^Found (\d+) unannotated drivers\.$} $line]} {
-      set section unannotated
-    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial]} {
-      set section partial
-    } elseif {[regexp {^ (\S+)$} $line -> name] && $section eq "unannotated"} {
-      lappend unannotated $name
-    } elseif {[regexp {^  ?\S+$} $line] && $section eq "partial"} {
-    } elseif {[string trim $line] ne ""} {
-      abort "report_parasitic_annotation: unparsed line '$line'"
-    }
-  }
-  if {$section eq "" || $partial} {
-    abort "parasitics: $partial partially annotated drivers"
+  lassign [unannotated_drivers ""] unannotated partial
+  if {[llength $partial]} {
+    abort "parasitics: [llength $partial] partially annotated drivers"
   }
   # an unannotated driver passes only when it has no wire to extract
   foreach name $unannotated {
-    if {[string first / $name] < 0} {
-      set port [get_ports -quiet $name]
-      set pin [expr {$port eq "" ? "" : [sta::get_port_pin $port]}]
-    } else {
-      set pin [get_pins -quiet $name]
-    }
+    set pin [named_pin $name]
     if {$pin eq ""} {
       abort "report_parasitic_annotation names $name, which is not in the netlist"
     }
@@ -512,10 +433,6 @@ proc probe_pins {pin direction} {
     abort "no net inside $name"
   }
   return [leaf_loads $inner $name]
-}
-
-proc timed {slack} {
-  return [expr {[string is double -strict $slack] && abs($slack) < 1e20}]
 }
 
 # An input port of the top is probed at its loads, since the timer reads a

@@ -52,7 +52,7 @@ Open:
 - Clock structure: the two trees still share nothing after the clock pin. The registers' tree leaves a few registers more than 50 ps after the mean at SS (35 on A's placement) and more at FF (199), where its delay cells give relatively less. On the routed top of r15 before its ECO, `make clock-skew` fails: with the extracted wires the tiles' registers lie +59.2 to +111.4 ps after the top's mean at SS and +37.2 to +84.0 ps at FF, a spread of 52.1 ps, which the ECO's trim and root balancing are to take up.
 - Accuracy of the tile's views: the 80 ps input edge should bring setup within 10 ps of flat timing on the input classes, but `make view-accuracy` has not run on a layout with these views; the candidate outputs read 11.5 to 12.6 ps optimistic on r11.
 - Flat timing, the tile's view comparison, the top's scan shift and the own checks have not run on a routed top of the current RTL after its ECO. On r15's final views before the ECO, the top's hand-off Liberty (early twins of the clock-to-output arcs, scan ports from a shift model) came within 10 ps of flat timing on every operation class at SS and FF, and `make top-view-accuracy` times every shift port now that the project's own shift sessions pass the clock through the clock gates (record r17). Scan output hold stays 17.6 ps optimistic at SS and 11.0 ps at FF, from the tile's single clock-to-output arcs, which need the same early twin and a new tile sign-off. With the gates' clocks passed, shift hold reads -86.8 ps at SS without wires on scan chain hops into gated registers, which the flow's hold repair now takes in a pass of its own in shift (commit c4570ba, +10.0 ps on r17's global route in a session outside the stages, not yet run in a stage). The top's hand-off views are not committed.
-- Carried over: the link word registers are not clock gated (review item L5); the verdict procedures of the own timing checks are still two copies; the tile's synthesis is redone when its design file's bench list changes; the cone-sum and configuration-stage mutants are argued unobservable and stay listed.
+- Carried over: the link word registers are not clock gated (review item L5); the tile's synthesis is redone when its design file's bench list changes; the cone-sum and configuration-stage mutants are argued unobservable and stay listed.
 
 ## Release
 
