@@ -348,6 +348,6 @@ Hand-off files
    * - ``tiv_top.sdc``, ``tiv_top_func.sdc``, ``tiv_top_shift.sdc`` and the tile's
      - constraints of each mode, which read the common file beside them
 
-The Liberty views of both levels are written in the same way. The constraints of operation are read without a driving cell, the inputs take a 10 ps edge for the model and its hold checks, and the input checks are then taken again from the derated timing, since ``write_timing_model`` leaves the derates out. Setup is taken with an 80 ps edge, which each input pin states as its ``max_transition``. The release of ``rst_n`` and ``presetn``, which the top bounds by one period of its clock without latency, appears as a setup check at the pin that counts from the clock edge there. A clock-to-output arc of ``write_timing_model`` holds one value, from the latest path, which the level above would take for hold as well. The top's views therefore add an early twin of each such arc, one timing group for each output edge, whose tables are those of the arc less the spread between the latest and the earliest arrival at the port, so that hold at the level above follows the earliest path. The tile's views keep the single arc. No table of a model follows the edge at its clock port, so the top's models are written with the edge that the constraints' driving cell gives at ``clk`` and ``pclk`` in each corner, and the tile's with an ideal edge. In operation the scan inputs are false paths and the scan outputs are held at 0, so the arcs and checks of the top at ``scan_in``, ``scan_out``, ``tile_scan_in`` and ``tile_scan_out`` are taken from a model of the same corner written from the shift constraints. The other ports keep their operation timing in shift. In shift ``scan_en`` holds the test enable of every clock gate at 1, and OpenSTA then disables the gate's unconditional clock arc in favour of the arc whose condition is now true, which the kit's cell gives for the falling edge alone. No rising edge would then reach the registers behind a gate, among them the start of the chain at ``scan_in[3]``, so the shift model is written with the enables of every clock gate left free by ``set_logic_dc``. This only adds paths.
+The Liberty views of both levels are written in the same way. The constraints of operation are read without a driving cell, the inputs take a 10 ps edge for the model and its hold checks, and the input checks are then taken again from the derated timing, since ``write_timing_model`` leaves the derates out. Setup is taken with an 80 ps edge, which each input pin states as its ``max_transition``. The release of ``rst_n`` and ``presetn``, which the top bounds by one period of its clock without latency, appears as a setup check at the pin that counts from the clock edge there. A clock-to-output arc of ``write_timing_model`` holds one value, from the latest path, which the level above would take for hold as well. The views of both levels therefore add an early twin of each such arc, one timing group for each output edge, whose tables are those of the arc less the spread between the latest and the earliest arrival at the port, so that hold at the level above follows the earliest path. At the tile the twins stand up to 15.8 ps before the latest path at SS and 8.3 ps at FF. No table of a model follows the edge at its clock port, so the top's models are written with the edge that the constraints' driving cell gives at ``clk`` and ``pclk`` in each corner, and the tile's with an ideal edge. In operation the scan inputs are false paths and the scan outputs are held at 0, so the arcs and checks of the top at ``scan_in``, ``scan_out``, ``tile_scan_in`` and ``tile_scan_out`` are taken from a model of the same corner written from the shift constraints. The other ports keep their operation timing in shift. In shift ``scan_en`` holds the test enable of every clock gate at 1, and OpenSTA then disables the gate's unconditional clock arc in favour of the arc whose condition is now true, which the kit's cell gives for the falling edge alone. No rising edge would then reach the registers behind a gate, among them the start of the chain at ``scan_in[3]``, so the shift model is written with the enables of every clock gate left free by ``set_logic_dc``. This only adds paths.
 
 For flat analysis the tile's netlist and SPEF complete the top's netlist in every instance. ``make view-accuracy`` times every boundary class of the tile with its views and flat, and ``make top-view-accuracy`` every port of the top with its Liberty view in a wrapper and flat, both against a bound of 10 ps of optimism. In shift every scan port of the top must be timed in both models. Flat timing and both comparisons leave the enables of the clock gates free in shift as the shift model does. Flat timing does so after reading the constraints, so that the port budgets keep the register nearest the mean arrival of the registers clocked without it, and it fails when the clock pin of any register lacks either edge of its clock.
