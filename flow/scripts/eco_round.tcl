@@ -8,11 +8,15 @@ if {![info exists eco_placement_options]} {
   set eco_placement_options {}
 }
 remove_fillers
-global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# a level's edits that the incremental global route cannot follow
+if {[llength [info procs before_incremental_route]]} {
+  before_incremental_route
+}
+global_route -start_incremental
 
 if {[llength [info procs before_repair]]} {
   before_repair

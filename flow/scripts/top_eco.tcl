@@ -98,6 +98,14 @@ proc remove_clock_buffer {pad} {
       lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
     }
   }
+  # Both nets lose their wires first, so that the merged net is routed again
+  # as a whole.
+  foreach pin {A Y} {
+    set net [[$pad findITerm $pin] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   remove_buffers [get_cells $name]
   if {[$block findInst $name] ne "NULL"} {
     utl::error FLW 148 "clock buffer $name was not removed"
@@ -154,6 +162,19 @@ proc trim_tile_pins {} {
         utl::info FLW 145 [format "%s: %s added, %+.1f ps at SS and %+.1f ps at FF from the tiles' mean" \
           $pin $name [dict get $deviation SS] [dict get $deviation FF]]
         tile_tree::insert_ahead $leaf BUFx2_ASAP7_75t_L $name [$box xMin] [$box yMin]
+        # both nets at the new cell are routed again; the resizer may append a
+        # number to the name given, so the cell is found as the leaf's driver
+        set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match $name* [[$driver getInst] getName]]} {
+          utl::error FLW 181 "the trim cell $name ahead of [$leaf getName] is not found"
+        }
+        set trim [$driver getInst]
+        foreach pin {A Y} {
+          set net [[$trim findITerm $pin] getNet]
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
         incr acted
         continue
       }
@@ -173,10 +194,16 @@ proc trim_tile_pins {} {
 # the top's mean. Delay cells go ahead of whichever root is early, as when the
 # trees were built, until the tiles' registers lie as close to the top's
 # mean at SS and FF as whole cells take them, with the extracted wires.
+# The trim comes ahead of the incremental global route: within it,
+# remove_buffers joins the global routes of the pad's two nets at the pad's
+# pin, and it stopped where one of them had no segment there (GRT-0703 on
+# sector 4's pad in r18).
+proc before_incremental_route {} {
+  trim_tile_pins
+}
 proc before_repair {} {
   global max_clock_delay_cells clock_delay_cell before
   set ::routed_cells $before
-  trim_tile_pins
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set tile_root [$block findInst clk_tile_root]
