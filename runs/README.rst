@@ -376,3 +376,13 @@ Each row is a run that decided something. Setup and hold are the worst slack at 
      - 0
      -
      -
+   * - r18
+     - 26f51ce, r18's global route
+     - top, calibrated estimates, tile views with early twins
+     - detailed route, extracted, sign-off's timing check before the ECO
+     - -64.6 ps
+     - -7,866.2 ps
+     - -28.4 ps (FF), -24.8 ps (SS)
+     - 0
+     - 0 router markers
+     -

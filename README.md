@@ -29,10 +29,10 @@ Figures come from the runs named in the last column, recorded in `runs/`. The ti
 
 ## Status
 
-RTL freeze was declared at commit 3b02361. Since then the RTL has changed where reports called for it: the link registers and band copies of the configuration (flat timing of r11, record r13), the gating of the tiles' scan outputs (the tile's gate-level simulation, r13), and the status counters' valid bits, which now come from the link registers (a routed port path of r13, record r14). The top's figures in the targets table are still those of its last sign-off, `make signoff` on a clean checkout of commit 6677cc9 (record r11). The top of the current RTL has been routed in detail in a working folder (records r14 and r15) and is not signed off. Record r17 placed the top again for routability and calibrated the estimates ahead of detailed routing against r15's extraction, and run r18 took the calibrated flow to global route (setup -17.7 ps and hold -8.5 ps at FF with estimated wires, no overflow); no layout has been routed with them yet.
+RTL freeze was declared at commit 3b02361. Since then the RTL has changed where reports called for it: the link registers and band copies of the configuration (flat timing of r11, record r13), the gating of the tiles' scan outputs (the tile's gate-level simulation, r13), and the status counters' valid bits, which now come from the link registers (a routed port path of r13, record r14). The top's figures in the targets table are still those of its last sign-off, `make signoff` on a clean checkout of commit 6677cc9 (record r11). The top of the current RTL has been routed in detail in a working folder (records r14 and r15) and is not signed off. Record r17 placed the top again for routability and calibrated the estimates ahead of detailed routing against r15's extraction. Run r18 took the calibrated flow to global route (setup -17.7 ps and hold -8.5 ps at FF with estimated wires, no overflow) and then through detailed routing with 0 violations in 13,240 s on 12 threads; sign-off's timing check on that routed top before its ECO, with the tile's views now carrying early twins of their clock-to-output arcs, reads setup -64.6 ps at SS on 288 endpoints inside the ranking block, hold -28.4 ps at FF and -24.8 ps at SS, and 180 pins over their slew limits at SS (record r18, commit 26f51ce). Its ECO round is the next step.
 
 Closed:
-- The tile is signed off on the current RTL: `signoff run signoff/tiv_tile.toml --record` ended with SIGNOFF PASS tiv_tile, 28 passed (setup +14.4 ps, hold +8.3 ps at FF, drc and LVS pass), at commit e3a30fe on the tile rebuilt from synthesis, and again at commit 80e0d18 on the tile rebuilt with the shared procedures to the same GDS (record r15); its figures are in `runs/signoff.csv`. Its `rebuilt` check holds the committed hand-off views under `handoff/tiv_tile` equal to the ones just built.
+- The tile is signed off on the current RTL: `signoff run signoff/tiv_tile.toml --record` ended with SIGNOFF PASS tiv_tile, 28 passed (setup +14.4 ps, hold +8.3 ps at FF, drc and LVS pass), at commit e3a30fe on the tile rebuilt from synthesis, again at commit 80e0d18 on the tile rebuilt with the shared procedures to the same GDS (record r15), and again at commit 1faaea2 with its views rewritten to carry early twins of the clock-to-output arcs, with the same figures; they are in `runs/signoff.csv`. Its `rebuilt` check holds the committed hand-off views under `handoff/tiv_tile` equal to the ones just built.
 - Links and configuration (r13): every link word and valid bit is registered once in the top, and the configuration once for each band. The latency is 46 cycles.
 - The status counters count the valid bits from the link registers, with their own window register and a register that masks the first cycle after a reset, so no port path crosses the die to them. The counts equal the previous design's in every cycle (an induction proof on a miter of both), and the bench sets every lane around each core reset release, which kills the two mutants of the mask.
 - Scan ports match the specification: every scan output is 0 in operation, and the scan inputs are a false path in operation, which the testbench checks with random scan inputs in every run.
@@ -41,17 +41,17 @@ Closed:
 - The tiles' clock pins are padded with stages of the tree's own repeater and wire before any delay cell, so that they follow the tree at every corner. After the tree stage of r14 (D) the tiles' registers lie from -10.0 to +9.8 ps of the top's mean at FF and from -0.8 to +15.9 ps at SS, where r13 read -44.5 to +25.2 ps at FF after its ECO.
 - The registers' own tree: delay cells ahead of its early leaves take the registers within 615.9 to 702.7 ps at SS (534.0 to 702.7 ps before), and hold repair uses delay cells gathered at the cells that they feed. The top's own registers and outputs then read -7.9 ps of setup after the tree where they read -141.4 ps (r14, D against B).
 - Configuration copies: each band's copy stands below its band with the inverters that it drives, where the global placer had put all three beside the shadow; the configuration into the tiles meets setup by +212.3 ps after the tree (-62.1 ps before, r14).
-- The Liberty views of both levels take setup with an 80 ps edge at each input and state it as the pin's `max_transition`, which the level above then holds. Hold and the model take a 10 ps edge, and the input checks are taken again from derated timing.
+- The Liberty views of both levels take setup with an 80 ps edge at each input and state it as the pin's `max_transition`, which the level above then holds. Hold and the model take a 10 ps edge, and the input checks are taken again from derated timing. Each clock-to-output arc has an early twin less the spread to the earliest path, at the top since commit 4179193 and at the tile since commit 1faaea2 (up to 15.8 ps at SS), so that hold at the level above follows the earliest path.
 - `make handoff` collects GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC of both levels; the stage report counts fill and decap apart from logic; the delay cells that the flow uses against the platform's don't-use list have their reasons in the settings.
 - The top's abstract opens M1 to M5 exactly over the keep-out, and the own check of the fit around the monitor (`make check-monitor-fit`) passes every item on r11's layout. Each own check has a `[[fault]]` entry in `signoff/tiv_top.toml`.
 
 Open:
 - The ECO round on the routed top of r15 does not land (records r16 and r17, commits aadfa71 and 8cf732e). Its root balancing takes the tiles' registers to within 24.7 ps of the top's mean at SS and FF (84.2 ps before), which moves the hold margin from the links into the tiles to the paths from the tiles' candidate outputs to the transport registers, and its repair then puts 428 hold buffers and 391 slew buffers on nets that cross the tiles on M6. Its incremental detailed route stalled at 9,290 violations, so its timing after the route (-159.1 ps of setup) is read over unfinished wiring. The estimates before detailed routing now follow the extraction (r17), so that the trees can be balanced and those paths repaired before the route; this has not run on a layout.
-- Detailed routing of the top takes about five hours on 12 threads (18,824 s for r15, against 104 minutes for r13's top), and about 11 CPU hours for the first pass alone. Spreading the east strip's logic from 20 to 14 signal pins/um2 at most did not change that (r17, first pass 1:02:57 against 1:05:49), and the decap and fill cells in the rows cost 3% of the first pass's CPU time; the cause is not found. A route and its ECO do not fit one working session, so the route is started from a saved global route; r18's is the next to route.
+- Detailed routing of the top took 13,240 s on 12 threads for r18 (first pass 0:51:46, 9.5 CPU hours), against 18,824 s for r15 and 104 minutes for r13's top. Spreading the east strip's logic did not change the first pass's pace (r17), the decap and fill cells cost 3% of it, and which change of r17 and r18 shortened r18's later passes was not isolated. A route and its ECO still do not fit one working session with its records, so the route is started from a saved global route.
 - The top is not signed off on the current RTL. Run D of r14, the current flow up to global route, is now routed in detail with 0 violations (record r15, 18,824 s on 12 threads), and its final views were taken from the routed database. The final stage's report, with estimated wires, reads setup -11.1 ps at SS on 6 endpoints of the top's own registers and outputs, hold -8.5 ps at SS and -16.2 ps at FF on 33 endpoints, and every group into the tiles met (links +93.5 ps setup, +20.7 ps hold). Sign-off's timing check on these views, with the extracted wires, reads setup -64.0 ps at SS on 78 endpoints (north band's link valid bits into the counters), hold -34.9 ps at FF on 162 endpoints, shift hold -74.2 ps on the tiles' scan inputs, and 392 tile link pins over the 80 ps input edge that the tile's views now state. The ECO round, with the new trim of the tiles' clock pins, has not run on it, and flat timing, sign-off's timing and the own checks of the routed top had no result when this was written. The last sign-off (r11) is in `signoff/pending`.
 - Clock structure: the two trees still share nothing after the clock pin. The registers' tree leaves a few registers more than 50 ps after the mean at SS (35 on A's placement) and more at FF (199), where its delay cells give relatively less. On the routed top of r15 before its ECO, `make clock-skew` fails: with the extracted wires the tiles' registers lie +59.2 to +111.4 ps after the top's mean at SS and +37.2 to +84.0 ps at FF, a spread of 52.1 ps, which the ECO's trim and root balancing are to take up.
 - Accuracy of the tile's views: the 80 ps input edge should bring setup within 10 ps of flat timing on the input classes, but `make view-accuracy` has not run on a layout with these views; the candidate outputs read 11.5 to 12.6 ps optimistic on r11.
-- Flat timing, the tile's view comparison, the top's scan shift and the own checks have not run on a routed top of the current RTL after its ECO. On r15's final views before the ECO, the top's hand-off Liberty (early twins of the clock-to-output arcs, scan ports from a shift model) came within 10 ps of flat timing on every operation class at SS and FF, and `make top-view-accuracy` times every shift port now that the project's own shift sessions pass the clock through the clock gates (record r17). Scan output hold stays 17.6 ps optimistic at SS and 11.0 ps at FF, from the tile's single clock-to-output arcs, which need the same early twin and a new tile sign-off. With the gates' clocks passed, shift hold reads -86.8 ps at SS without wires on scan chain hops into gated registers, which the flow's hold repair now takes in a pass of its own in shift (commit c4570ba, +10.0 ps on r17's global route in a session outside the stages, not yet run in a stage). The top's hand-off views are not committed.
+- Flat timing, the tile's view comparison, the top's scan shift and the own checks have not run on a routed top of the current RTL after its ECO. On r15's final views before the ECO, the top's hand-off Liberty (early twins of the clock-to-output arcs, scan ports from a shift model) came within 10 ps of flat timing on every operation class at SS and FF, and `make top-view-accuracy` times every shift port now that the project's own shift sessions pass the clock through the clock gates (record r17). Scan output hold read 17.6 ps optimistic at SS and 11.0 ps at FF from the tile's single clock-to-output arcs; the tile's views carry early twins since commit 1faaea2 and the tile is signed off again with them, but the top's comparison has not run with them. With the gates' clocks passed, shift hold reads -86.8 ps at SS without wires on scan chain hops into gated registers, which the flow's hold repair now takes in a pass of its own in shift (commit c4570ba, +10.0 ps on r17's global route in a session outside the stages, not yet run in a stage). The top's hand-off views are not committed.
 - Carried over: the link word registers are not clock gated (review item L5); the tile's synthesis is redone when its design file's bench list changes; the cone-sum and configuration-stage mutants are argued unobservable and stay listed.
 
 ## Release
