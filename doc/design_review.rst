@@ -250,9 +250,19 @@ Each change below was made at the cause that a layout run showed. The cases were
      - The estimates before detailed routing read the registers' tree 52 ps slower and the tiles 60 ps earlier against it than the extraction, so the trees were balanced on arrivals 50 to 60 ps off and the ECO had to mend that on the routed database (records r15 and r17).
      - major
      - Per-layer RC from the extraction, wire RC for placement and a factor of 0.88 on the derates of the registers' tree before detailed routing.
-     - Timing of r15's global route against its extraction (record r17); run r18 to global route, not yet routed
+     - Timing of r15's global route against its extraction (record r17); r18 routed and extracted: the registers' mean within 10 ps of its estimate at SS and FF, setup 47 ps worse than estimated inside the ranking block (record r18)
    * - K11
      - In shift ``scan_en`` holds the test enable of every clock gate at 1, and OpenSTA then passes only the falling edge through the kit's ICG, so the project's own shift analyses left the registers behind the gates unclocked and the flow never repaired hold on the scan chain hops into them (-86.8 ps at SS without wires, record r17).
      - major
      - The own shift sessions and the shift pass of the hold repair leave the gates' enables free, which only adds paths. Flat timing fails when a register clock pin lacks either edge.
      - Flat timing's ``register clocks`` result (seen to fail with the enables held), ``make top-view-accuracy`` in shift, and the hold repair on r17's global route (record r17); no stage has run the repair's shift pass yet
+   * - K12
+     - The tile's views gave each clocked output one arc with its latest path's delay, which the top also took for hold, so hold from the tiles' candidate and scan outputs read up to 15.8 ps optimistic at SS (records r17 and r18).
+     - moderate
+     - The tile's views add an early twin of each clock-to-output arc, less the spread to the earliest path, as the top's hand-off views do.
+     - Tile views of commit 1faaea2 and the tile's sign-off with them (SIGNOFF PASS tiv_tile, 28 passed); sign-off's timing of r18 with them (record r18); ``make view-accuracy`` has not run with them
+   * - K13
+     - The ECO's trim of the tiles' clock pins ran inside the incremental global route, where ``remove_buffers`` stopped with GRT-0703 on sector 4's pad (record r18); its root balancing, taking a trial delay cell out again, reads the tiles 16 ps later than before the trial.
+     - major
+     - The trim runs ahead of the incremental global route and the nets of each changed cell are routed again (commit 7be9944). The balancing's reading after a trial is open.
+     - ECO of r18 (record r18): the trim completes; its route had not finished when the record was written

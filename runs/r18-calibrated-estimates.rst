@@ -134,6 +134,23 @@ ECO
 
 The ECO round on this database stopped in its trim of the tiles' clock pins: inside the incremental global route, ``remove_buffers`` on sector 4's pad cell joined the global routes of the pad's two nets and found no segment at the pad's pin (``[ERROR GRT-0703]``). Commit 7be9944 moves the trim ahead of the incremental global route and routes the nets of each removed or added cell again; the round then got past that pad.
 
+With it the round (``make top-eco``, 12 threads) ran through its repair:
+
+.. code-block:: text
+
+   [INFO FLW-0146] tiles' clock pins within 14.6 ps of their mean at SS and FF after 4 pad cells taken out and 8 added
+   [INFO FLW-0127] extracted: tiles' registers +7.5 ps from the top's mean at SS and FF together, at most 21.6 ps, after 0 delay cells
+   [INFO FLW-0127] extracted: tiles' registers -1.2 ps from the top's mean at SS and FF together, at most 24.4 ps, after 1 delay cells
+   [INFO FLW-0152] extracted: tiles' registers +23.5 ps from the top's mean, at most 37.2 ps, after 0 delay cells, the closest that whole cells reach
+   [INFO RSZ-0038] Inserted 323 buffers in 312 nets.
+   [INFO RSZ-0046] Found 1135 endpoints with hold violations.
+   [INFO FLW-0139] 1004 hold buffers moved to the cells that they feed
+   [INFO FLW-0073] 74578 cells before, 1525 new, resized or moved, 3130 nets to route again
+
+The root balancing reads a different state after taking its one delay cell out again (+23.5 ps and at most 37.2 ps, where the same tree read +7.5 and 21.6 ps before the cell went in), and the top's mean 16.5 ps earlier at SS (569.8 against 586.3 ps). The likely cause, not yet confirmed, is that the registers' root net, joined again, no longer carries its extracted parasitics and is timed with the estimate. The repair that follows therefore sees the tiles later than the extraction does and inserts hold buffers on that account (1,089 for 1,135 endpoints). This is a weakness of the round, not yet fixed: a trial cell that is taken out should leave the extracted parasitics of the net that it split.
+
+Its incremental detailed route of 3,130 nets read 8,123 markers at 70% of its first pass, against 18,438 after the whole first pass of r16's round, and had not finished when this record was written; no ECO database, extraction or sign-off of it exists.
+
 Not checked
 -----------
 
