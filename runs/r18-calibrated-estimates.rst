@@ -149,7 +149,7 @@ With it the round (``make top-eco``, 12 threads) ran through its repair:
 
 The root balancing reads a different state after taking its one delay cell out again (+23.5 ps and at most 37.2 ps, where the same tree read +7.5 and 21.6 ps before the cell went in), and the top's mean 16.5 ps earlier at SS (569.8 against 586.3 ps). The likely cause, not yet confirmed, is that the registers' root net, joined again, no longer carries its extracted parasitics and is timed with the estimate. The repair that follows therefore sees the tiles later than the extraction does and inserts hold buffers on that account (1,089 for 1,135 endpoints). This is a weakness of the round, not yet fixed: a trial cell that is taken out should leave the extracted parasitics of the net that it split.
 
-Its incremental detailed route of 3,130 nets read 8,123 markers at 70% of its first pass, against 18,438 after the whole first pass of r16's round, and had not finished when this record was written; no ECO database, extraction or sign-off of it exists.
+Its incremental detailed route of 3,130 nets ended its first pass with 11,998 markers after 43:38 (r16's round: 18,438, then 5,580 for every later pass), and its second pass read 5,037 at 60% when this record was written; it had not finished, and the session's end stops it, so no ECO database, extraction or sign-off of it exists.
 
 Not checked
 -----------

@@ -46,7 +46,7 @@ Closed:
 - The top's abstract opens M1 to M5 exactly over the keep-out, and the own check of the fit around the monitor (`make check-monitor-fit`) passes every item on r11's layout. Each own check has a `[[fault]]` entry in `signoff/tiv_top.toml`.
 
 Open:
-- The ECO round on the routed top of r15 does not land (records r16 and r17, commits aadfa71 and 8cf732e). Its root balancing takes the tiles' registers to within 24.7 ps of the top's mean at SS and FF (84.2 ps before), which moves the hold margin from the links into the tiles to the paths from the tiles' candidate outputs to the transport registers, and its repair then puts 428 hold buffers and 391 slew buffers on nets that cross the tiles on M6. Its incremental detailed route stalled at 9,290 violations, so its timing after the route (-159.1 ps of setup) is read over unfinished wiring. The estimates before detailed routing now follow the extraction (r17), so that the trees can be balanced and those paths repaired before the route; this has not run on a layout. On r18's routed top the round stopped in its trim of the tiles' clock pins (GRT-0703 inside the incremental global route), which now runs ahead of it (commit 7be9944); the round then repaired with 323 slew buffers and 1,089 hold buffers, part of them because its root balancing, after taking a trial delay cell out again, read the tiles about 16 ps later than before the trial (a weakness listed in record r18). Its incremental detailed route had 8,123 markers at 70% of its first pass when this was written, and had not finished.
+- The ECO round on the routed top of r15 does not land (records r16 and r17, commits aadfa71 and 8cf732e). Its root balancing takes the tiles' registers to within 24.7 ps of the top's mean at SS and FF (84.2 ps before), which moves the hold margin from the links into the tiles to the paths from the tiles' candidate outputs to the transport registers, and its repair then puts 428 hold buffers and 391 slew buffers on nets that cross the tiles on M6. Its incremental detailed route stalled at 9,290 violations, so its timing after the route (-159.1 ps of setup) is read over unfinished wiring. The estimates before detailed routing now follow the extraction (r17), so that the trees can be balanced and those paths repaired before the route; this has not run on a layout. On r18's routed top the round stopped in its trim of the tiles' clock pins (GRT-0703 inside the incremental global route), which now runs ahead of it (commit 7be9944); the round then repaired with 323 slew buffers and 1,089 hold buffers, part of them because its root balancing, after taking a trial delay cell out again, read the tiles about 16 ps later than before the trial (a weakness listed in record r18). Its incremental detailed route ended its first pass with 11,998 markers (r16: 18,438) and read 5,037 at 60% of its second when this was written; it had not finished, and no ECO database of r18 exists.
 - Detailed routing of the top took 13,240 s on 12 threads for r18 (first pass 0:51:46, 9.5 CPU hours), against 18,824 s for r15 and 104 minutes for r13's top. Spreading the east strip's logic did not change the first pass's pace (r17), the decap and fill cells cost 3% of it, and which change of r17 and r18 shortened r18's later passes was not isolated. A route and its ECO still do not fit one working session with its records, so the route is started from a saved global route.
 - The top is not signed off on the current RTL. Run D of r14, the current flow up to global route, is now routed in detail with 0 violations (record r15, 18,824 s on 12 threads), and its final views were taken from the routed database. The final stage's report, with estimated wires, reads setup -11.1 ps at SS on 6 endpoints of the top's own registers and outputs, hold -8.5 ps at SS and -16.2 ps at FF on 33 endpoints, and every group into the tiles met (links +93.5 ps setup, +20.7 ps hold). Sign-off's timing check on these views, with the extracted wires, reads setup -64.0 ps at SS on 78 endpoints (north band's link valid bits into the counters), hold -34.9 ps at FF on 162 endpoints, shift hold -74.2 ps on the tiles' scan inputs, and 392 tile link pins over the 80 ps input edge that the tile's views now state. The ECO round, with the new trim of the tiles' clock pins, has not run on it, and flat timing, sign-off's timing and the own checks of the routed top had no result when this was written. The last sign-off (r11) is in `signoff/pending`.
 - Clock structure: the two trees still share nothing after the clock pin. The registers' tree leaves a few registers more than 50 ps after the mean at SS (35 on A's placement) and more at FF (199), where its delay cells give relatively less. On the routed top of r15 before its ECO, `make clock-skew` fails: with the extracted wires the tiles' registers lie +59.2 to +111.4 ps after the top's mean at SS and +37.2 to +84.0 ps at FF, a spread of 52.1 ps, which the ECO's trim and root balancing are to take up.
