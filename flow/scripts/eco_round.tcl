@@ -1,6 +1,14 @@
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
+# The nets that the round edits lose their extracted parasitics. With no
+# source of estimates the resizer timed them without wire (EST-0027), so the
+# ECO of r18 saw its hold and slew buffers drive nothing but pins (record
+# r19). The placement estimate, with the level's wire RC, now times each
+# edited net, and every other net keeps its extracted parasitics. The global
+# routes are no such source on a routed database: repair_design stopped with
+# RSZ-0074 (a net's route reaching one of its two pins) on the routed tile.
+est::set_parasitics_src placement
 read_constraints $sdc_file
 stage_report eco_start
 
@@ -30,7 +38,11 @@ if {[info exists eco_max_wire_length]} {
   }
   repair_design -max_wire_length $eco_max_wire_length -slew_margin $eco_slew_margin
 }
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+# Inside the incremental global route, taking a buffer out joins the global
+# routes of its two nets, which stopped with GRT-0703 (no segment at the
+# buffer's pin) once the edited nets had estimates (record r19), so the
+# setup repair keeps every buffer.
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_buffer_removal
 if {[llength [info procs repair_hold]]} {
   repair_hold
 } else {

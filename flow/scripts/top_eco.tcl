@@ -200,6 +200,102 @@ proc trim_tile_pins {} {
 # sector 4's pad in r18).
 proc before_incremental_route {} {
   trim_tile_pins
+  release_launch_delay
+}
+# The tree's latency balancing put delay cells ahead of some of the
+# registers' clock gates. Extracted, three of them (77 ps at SS) made the
+# ranking block's group key registers launch 79 ps after the list registers
+# that capture from them (setup -64.6 ps at SS on r18's routed top, -33.7 ps
+# after the repair of its first ECO, record r19), while the paths into the
+# group key registers had +317 ps. A delay cell of the registers' tree that
+# lies on the launch clock of a failing path and not on its capture clock is
+# taken out while the registers behind it keep their setup, the cell's delay
+# and the margin; the hold repair that follows takes up the hold that this
+# moves. Like the trim, it comes ahead of the incremental global route.
+set release_setup_margin 20
+proc clock_ancestors {inst} {
+  set names {}
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$iterm ne "NULL" && $depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    lappend names [$cell getName]
+    set iterm [$cell findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$cell findITerm CLK]
+    }
+  }
+  return $names
+}
+# the registers' clock pins below a clock cell, through buffers and clock gates
+proc clock_register_pins {cell} {
+  set pins {}
+  set pending [list $cell]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    set output [$current findITerm Y]
+    if {$output eq "NULL"} {
+      set output [$current findITerm GCLK]
+    }
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[$load getMaster] getName]]} {
+        # the database's names escape their brackets, which a pattern takes one at a time
+        lappend pins {*}[get_pins "[$load getName]/D"]
+      } elseif {![[$load getMaster] isBlock]} {
+        lappend pending $load
+      }
+    }
+  }
+  return $pins
+}
+proc release_launch_delay {} {
+  global release_setup_margin
+  set block [ord::get_db_block]
+  set released 0
+  for {set round 0} {$round < 16} {incr round} {
+    set candidates [dict create]
+    foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+      # paths from and to ports have no register clock on that side
+      if {[catch {sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]} start_cell]
+          || [catch {sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]} end_cell]
+          || $start_cell in {"" NULL} || $end_cell in {"" NULL}} continue
+      set capture [clock_ancestors $end_cell]
+      set slack [get_property $path slack]
+      foreach name [clock_ancestors $start_cell] {
+        if {![string match delaybuf_* $name] || $name in $capture} continue
+        if {![dict exists $candidates $name] || $slack < [dict get $candidates $name]} {
+          dict set candidates $name $slack
+        }
+      }
+    }
+    set best ""
+    foreach {name launch_slack} [lsort -stride 2 -index 1 -real $candidates] {
+      set cell [$block findInst $name]
+      set delay [expr {[pin_arrival $name/Y SS] - [pin_arrival $name/A SS]}]
+      set pins [clock_register_pins $cell]
+      if {![llength $pins]} continue
+      set capture_paths [find_timing_paths -path_delay max -scenes SS -to $pins -group_path_count 1]
+      set capture_slack [expr {[llength $capture_paths] ? [get_property [lindex $capture_paths 0] slack] : 1e6}]
+      if {$capture_slack - $delay > $release_setup_margin} {
+        set best $name
+        break
+      }
+      utl::info FLW 186 [format "%s stays: %.1f ps of its own, setup %+.1f ps into its %d registers" \
+        $name $delay $capture_slack [llength $pins]]
+    }
+    if {$best eq ""} break
+    utl::info FLW 185 [format "%s taken out: %.1f ps at SS ahead of %d registers that launch setup %+.1f ps and capture %+.1f ps" \
+      $best $delay [llength $pins] $launch_slack $capture_slack]
+    remove_clock_buffer [$block findInst $best]
+    incr released
+  }
+  utl::info FLW 187 "$released delay cells of the registers' tree taken out ahead of failing launches"
 }
 proc before_repair {} {
   global max_clock_delay_cells clock_delay_cell before
@@ -258,32 +354,57 @@ proc before_repair {} {
   # A delay cell takes about 24 ps at SS and less at FF, where the tiles'
   # tree gains on the registers': balanced at SS alone, r16 stopped at +11.1
   # ps there with the tiles' registers +12.2 to +35.8 ps after the mean at FF.
-  # Cells go ahead of the early root while they lower the worst offset of any
-  # tile's registers at SS or FF; the one that raises it is taken out again.
-  proc balance_state {} {
+  # A cell goes ahead of the early root while the shift that it predicts
+  # lowers the worst offset of any tile's registers at SS or FF. The shift is
+  # the extracted delay of a delay cell of the same kind in the trees now. A
+  # trial cell is not taken out again: in r18 the net that its removal joined
+  # had lost its extracted parasitics, and the tiles then read 16 ps later
+  # than before the trial (+23.5 against +7.5 ps).
+  proc balance_offsets {} {
     set offsets {}
     foreach corner {SS FF} {
-      lappend offsets {*}[lmap entry [tile_register_offsets $corner] {lindex $entry 0}]
+      dict set offsets $corner [lmap entry [tile_register_offsets $corner] {lindex $entry 0}]
     }
-    set mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
-    set worst [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+    return $offsets
+  }
+  proc balance_state {offsets {shift_ss 0} {shift_ff 0}} {
+    set all [concat [lmap offset [dict get $offsets SS] {expr {$offset + $shift_ss}}] \
+      [lmap offset [dict get $offsets FF] {expr {$offset + $shift_ff}}]]
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set worst [tcl::mathfunc::max {*}[lmap offset $all {expr {abs($offset)}}]]
     return [list $mean $worst]
   }
-  set inserted 0
-  set previous ""
-  while {1} {
-    lassign [balance_state] offset worst
-    utl::info FLW 127 [format "extracted: tiles' registers %+.1f ps from the top's mean at SS and FF together, at most %.1f ps, after %d delay cells" \
-      $offset $worst $inserted]
-    if {$previous ne "" && $worst >= $previous} {
-      incr inserted -1
-      remove_clock_buffer [$block findInst $last_cell]
-      lassign [balance_state] offset worst
-      utl::info FLW 152 [format "extracted: tiles' registers %+.1f ps from the top's mean, at most %.1f ps, after %d delay cells, the closest that whole cells reach" \
-        $offset $worst $inserted]
+  set reference ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_delay_cell && [string match *clk_delay_* [$inst getName]]} {
+      set reference [$inst getName]
       break
     }
-    set previous $worst
+  }
+  if {$reference eq ""} {
+    utl::error FLW 182 "no $clock_delay_cell delay cell in the trees to predict a cell's delay from"
+  }
+  set cell_delay [dict create]
+  foreach corner {SS FF} {
+    dict set cell_delay $corner [expr {[pin_arrival $reference/Y $corner] - [pin_arrival $reference/A $corner]}]
+  }
+  utl::info FLW 183 [format "a delay cell takes %.1f ps at SS and %.1f ps at FF, extracted at %s" \
+    [dict get $cell_delay SS] [dict get $cell_delay FF] $reference]
+  set inserted 0
+  while {1} {
+    set offsets [balance_offsets]
+    lassign [balance_state $offsets] offset worst
+    utl::info FLW 127 [format "extracted: tiles' registers %+.1f ps from the top's mean at SS and FF together, at most %.1f ps, after %d delay cells" \
+      $offset $worst $inserted]
+    # ahead of the tiles' root a cell makes the tiles later, ahead of the registers' roots earlier
+    set sign [expr {$offset < 0 ? 1 : -1}]
+    lassign [balance_state $offsets [expr {$sign * [dict get $cell_delay SS]}] [expr {$sign * [dict get $cell_delay FF]}]] \
+      predicted_offset predicted_worst
+    if {$predicted_worst >= $worst} {
+      utl::info FLW 152 [format "one more delay cell would leave the tiles' registers %+.1f ps from the top's mean, at most %.1f ps, so %d delay cells stay" \
+        $predicted_offset $predicted_worst $inserted]
+      break
+    }
     if {$inserted >= $max_clock_delay_cells} {
       utl::error FLW 128 "the clock trees are still [format %.1f $offset] ps apart after $inserted delay cells"
     }
@@ -293,11 +414,11 @@ proc before_repair {} {
     insert_buffer -buffer_cell $clock_delay_cell -net [$net getName] \
       -load_pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
       -location $location -buffer_name eco_clk_delay_$inserted -net_name eco_clk_delay_$inserted
-    set last_cell [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
-    if {![string match eco_clk_delay_* [$last_cell getName]]} {
+    set cell [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+    if {![string match eco_clk_delay_* [$cell getName]]} {
       utl::error FLW 153 "the delay cell inserted ahead of [[[lindex $loads 0] getInst] getName] is not found"
     }
-    set last_cell [$last_cell getName]
+    utl::info FLW 184 [format "%s inserted, predicted %+.1f ps, at most %.1f ps" [$cell getName] $predicted_offset $predicted_worst]
     incr inserted
   }
   tile_clock_report eco_balanced

@@ -68,6 +68,11 @@ proc repair_hold {} {
 # along it, each then driving tens of microns (-141 ps of setup at SS after the
 # tree in r14). Each hold buffer, and a port buffer between two of them, moves
 # to the cell that its chain feeds, where the channels and strips have rows.
+# On a routed database the chain ends at the first cell that was routed: the
+# ECO of r18 moved the hold buffers ahead of the link ports' routed port
+# buffers on to the link registers, so that each drove its wire back to the
+# port buffer and the port buffer its wire out again (-248.5 ps of setup and
+# 564 ps of slew at SS, record r19). The buffer then stands at that port buffer.
 proc gather_hold_buffers {} {
   set block [ord::get_db_block]
   set moved 0
@@ -82,6 +87,7 @@ proc gather_hold_buffers {} {
       if {$driver eq "NULL" || ![string match hold* [[$driver getInst] getName]]} continue
     }
     set current $inst
+    set routed 0
     for {set depth 0} {$depth < 64} {incr depth} {
       set loads {}
       foreach iterm [[[$current findITerm Y] getNet] getITerms] {
@@ -91,9 +97,11 @@ proc gather_hold_buffers {} {
       }
       if {[llength $loads] != 1} break
       set current [[lindex $loads 0] getInst]
-      if {![regexp {^(hold|input)\d+$} [$current getName]]} break
+      set routed [expr {[info exists ::routed_cells] && [dict exists $::routed_cells [$current getName]]}]
+      if {$routed || ![regexp {^(hold|input)\d+$} [$current getName]]} break
     }
-    if {$current eq $inst || [[$current getMaster] isBlock] || [regexp {^(hold|input)\d+$} [$current getName]]} continue
+    if {$current eq $inst || [[$current getMaster] isBlock]} continue
+    if {!$routed && [regexp {^(hold|input)\d+$} [$current getName]]} continue
     set box [$current getBBox]
     $inst setLocation [$box xMin] [$box yMin]
     $inst setPlacementStatus PLACED
