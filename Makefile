@@ -242,10 +242,9 @@ $(TOP_BUILD)/eco.odb: $(call src,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef 
 	BUILD_DIR=$(TOP_BUILD) /usr/bin/time -f '%e s elapsed' taskset -c $(TOP_ROUTE_CPUS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) \
 		-log $(TOP_BUILD)/logs/eco.log flow/scripts/top_eco.tcl
 
-# The top's ECO round did not converge in r10 and has not yet finished a run since its
-# fix (record r11), so the final views are taken from the routed database;
-# TOP_FINAL_INPUT=eco takes the ECO's.
-TOP_FINAL_INPUT ?= route
+# The final views come from the ECO's database; its round routed r18's top to 0
+# violations (record r19). TOP_FINAL_INPUT=route takes the routed database instead.
+TOP_FINAL_INPUT ?= eco
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(call src,$(TOP_BUILD)/$(TOP_FINAL_INPUT).odb flow/scripts/top_final.tcl $(TOP_REPORTS) $(TOP_SETTINGS))
 	FINAL_INPUT=$(TOP_FINAL_INPUT) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/final.log flow/scripts/top_final.tcl

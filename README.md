@@ -69,7 +69,7 @@ A stage is redone when the content of a source that it reads changes, not its da
 | `make synth floorplan scan pdn global stitch place` | tile stages, each saving `build/tiv_tile/STAGE.odb` |
 | `make cts route final views eco` | tile clock tree, routing, GDS, views and ECO |
 | `make top-views top-synth top-floorplan ... top-place top-cts top-global-route` | top stages in `build/tiv_top/`, each saving its database |
-| `make top-route top-eco top-final top-gds top-handoff top-picture` | the top's detailed route, ECO, final views, GDS and hand-off views; the final views are taken from the routed database, or from the ECO's with `TOP_FINAL_INPUT=eco` |
+| `make top-route top-eco top-final top-gds top-handoff top-picture` | the top's detailed route, ECO, final views, GDS and hand-off views; the final views are taken from the ECO's database, or from the routed one with `TOP_FINAL_INPUT=route` |
 | `make handoff`, `make handoff-commit` | the hand-off of both levels under `build/handoff`, with checksums; the second copies its LEF, Liberty and SDC files to `handoff/` |
 | `make signoff` | every level rebuilt, sign-off at both levels and the own checks, with a summary in `build/signoff/make/summary.txt`; 3 hours 35 minutes on this machine (r11) |
 | `make corridor-loading`, `make flat-timing` | the tile's setup with loaded corridors; flat timing of the top at SS and FF in both modes |
