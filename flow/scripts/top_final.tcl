@@ -9,15 +9,19 @@ global_connect
 check_supplies 1
 check_placement -verbose
 
-estimate_parasitics -global_routing
+# Parasitics of the top's own wires, from the routed layout, for the stage's
+# report and for flat timing. The ECO's database keeps no global route to
+# estimate from (EST-0005 on r18's ECO, record r19), and on the routed one the
+# estimate read the registers' mean 69 ps later than the extraction (record r18).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/final.spef
+}
 read_constraints $sdc_file
 check_constraints
 stage_report final
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells [concat $decap_cells $filler_cells $tap_cell] $build_dir/final.v
-
-# parasitics of the top's own wires for flat timing, from the routed layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
