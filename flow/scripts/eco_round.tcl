@@ -1,3 +1,31 @@
+# A net that a level's edits ahead of the incremental global route left
+# without wires, such as the net that a trim cell drives, is no dirty net for
+# that route, and where no later step moved its cells it was neither globally
+# nor detail routed: after the ECO of r18, sector 14's clock leaf had no wire
+# from its trim cell (clk_tile_trim_557728, record r19). One pin of each such
+# net is connected again once the incremental route has started, which marks
+# the net for it.
+proc wireless_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[$net isConnectedByAbutment] || [$net getITermCount] + [$net getBTermCount] < 2} continue
+    lappend nets $net
+  }
+  return $nets
+}
+proc mark_wireless_nets {} {
+  set marked 0
+  foreach net [wireless_nets] {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} continue
+    $iterm disconnect
+    $iterm connect $net
+    incr marked
+  }
+  utl::info FLW 188 "$marked nets without wires marked for the incremental global route"
+}
+
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
@@ -25,6 +53,7 @@ if {[llength [info procs before_incremental_route]]} {
   before_incremental_route
 }
 global_route -start_incremental
+mark_wireless_nets
 
 if {[llength [info procs before_repair]]} {
   before_repair
@@ -160,6 +189,11 @@ for {set round 1} {1} {incr round} {
   utl::warn FLW 77 "$pin has no access point, so [$net getName] is routed again"
 }
 set violations [drt::detailed_route_num_drvs]
+# every net of two pins or more carries a wire after the route
+set unrouted [wireless_nets]
+if {[llength $unrouted]} {
+  utl::error FLW 189 "[llength $unrouted] nets have no wire after the ECO's detailed route, first [[lindex $unrouted 0] getName]"
+}
 utl::info FLW 74 "ECO detailed route: $violations violations"
 global_connect
 check_placement -verbose
