@@ -260,9 +260,24 @@ Each change below was made at the cause that a layout run showed. The cases were
      - The tile's views gave each clocked output one arc with its latest path's delay, which the top also took for hold, so hold from the tiles' candidate and scan outputs read up to 15.8 ps optimistic at SS (records r17 and r18).
      - moderate
      - The tile's views add an early twin of each clock-to-output arc, less the spread to the earliest path, as the top's hand-off views do.
-     - Tile views of commit 1faaea2 and the tile's sign-off with them (SIGNOFF PASS tiv_tile, 28 passed); sign-off's timing of r18 with them (record r18); ``make view-accuracy`` has not run with them
+     - Tile views of commit 1faaea2 and the tile's sign-off with them (SIGNOFF PASS tiv_tile, 28 passed); sign-off's timing of r18 with them (record r18); ``make view-accuracy`` on r18 before its ECO: hold of every class within 5.6 ps of flat timing at SS and FF (record r19)
    * - K13
      - The ECO's trim of the tiles' clock pins ran inside the incremental global route, where ``remove_buffers`` stopped with GRT-0703 on sector 4's pad (record r18); its root balancing, taking a trial delay cell out again, reads the tiles 16 ps later than before the trial.
      - major
-     - The trim runs ahead of the incremental global route and the nets of each changed cell are routed again (commit 7be9944). The balancing's reading after a trial is open.
-     - ECO of r18 (record r18): the trim completes; its route had not finished when the record was written
+     - The trim runs ahead of the incremental global route and the nets of each changed cell are routed again (commit 7be9944). The balancing predicts a cell's shift from the extracted delay cell in the trees and takes no trial cell out (commit 31f8d7d).
+     - ECO of r18 (record r18): the trim completes; ECO runs A and C of record r19: 0 balancing cells, the top's mean stays at its extracted 586.3 ps at SS
+   * - K14
+     - The ECO's resizer timed every net that it edited without wire (EST-0027, no source of estimates beside the routed SPEF), and the hold buffers ahead of the link ports' routed port buffers were moved on to the link registers, so that its first converged route read setup -248.5 ps and 564 ps of slew at SS (record r19, run A).
+     - major
+     - The round sets the placement estimate as the source for edited nets, which keeps every other net's extracted parasitics (probed on the routed tile), gathers hold buffers only through the cells that it added, and keeps buffers in its setup repair, whose buffer removal stopped with GRT-0703 inside the incremental global route (commit 31f8d7d).
+     - ECO run C of record r19
+   * - K15
+     - The tile's views read the candidate outputs of sectors 3, 5 and 14 up to 23.1 ps optimistic against flat timing at FF (20.7 ps at SS): the tile's output buffer stands away from its pin, and the view cannot carry the 0.87 kOhm of tile wire in series with the top's long net to its first repeater (record r19).
+     - major
+     - Open: the tile's output buffers placed at their pins, or the views' output pins limited in capacitance so that the top buffers at the pin.
+     - ``make view-accuracy`` fails on the candidates class (record r19)
+   * - K16
+     - After the ECO of r18 the net from sector 14's clock trim cell to its leaf had no wire: the trim made it ahead of the incremental global route, which takes only the nets that change after its start, and the detailed router left the unguided net unrouted without a marker (record r19).
+     - serious
+     - The round connects one pin of each net without a wire again once the incremental global route has started, which marks it, and stops if a net of two pins or more has no wire after its detailed route (commit b1f24ea).
+     - Sign-off's parasitics check on r19's final views names the net; a routing session on a copy of run C's database marked it and no other (record r19); no full round has run with it

@@ -386,3 +386,13 @@ Each row is a run that decided something. Setup and hold are the worst slack at 
      - 0
      - 0 router markers
      -
+   * - r19
+     - 31f8d7d, r18's routed top (run C)
+     - top, ECO with estimated edits
+     - ECO routed, final views, sign-off's timing check
+     - -45.8 ps
+     - -2,728.8 ps
+     - -2.0 ps (SS), +1.1 ps (FF)
+     - 0
+     - 0 router markers; one net without wire
+     -
