@@ -250,12 +250,28 @@ The tile's views against flat timing
 
 The candidate outputs of sectors 3, 5 and 14 read 14.1 to 23.1 ps optimistic at FF; the other thirteen sectors within 6.0 ps. A session of each model at FF on sector 5's ``cand_eta[2]`` shows why. The tile's output buffer (``output199``, a BUFx2) stands away from its pin, and the tile's wire from it to the pin adds 0.87 kOhm in series with the top's net (flat: pi model C2 1.23 fF, R 1.73 kOhm, C1 25.59 fF from ``output199/Y``; view: C2 11.19 fF, R 0.86 kOhm, C1 15.63 fF from the pin, the tile's 8.2 fF as pin capacitance). The view's table, characterized into lumped loads, cannot carry that resistance, so on the top's long net to the first repeater (26.8 fF) flat timing reads 149.5 ps of slew at the repeater's input against the view's 79.4 ps, and the path 22.3 ps later. The fix lies in the tile: its output buffers placed at their pins, so that the view's pin is the buffer's output, or the views' output pins limited in capacitance so that the top buffers at the pin. Neither is done; the class fails and is listed.
 
+Clock skew and the clock slew at TT
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-skew`` on run C's final views (``build/own_checks/clock_skew_r19``) fails at both corners on the net without wire, and at FF on two tiles:
+
+.. code-block:: text
+
+   FAIL  clock skew SS: mean 586.5 ps, tiles from -0.6 to +22.4 ps, spread 23.0 ps, 0 of 16 beyond 30.0 ps
+   FAIL  FF g_sector[2].u_tile/clk pin  291.6 ps  registers  419.8 ps  offset  +32.4 ps   9 cells from clk
+   FAIL  FF g_sector[4].u_tile/clk pin  298.6 ps  registers  426.8 ps  offset  +39.4 ps   9 cells from clk
+   FAIL  clock skew FF: mean 387.4 ps, tiles from +2.3 to +39.4 ps, spread 37.1 ps, 2 of 16 beyond 30.0 ps
+
+Sectors 2 and 4 are tiles whose pad cells the trim took out. The trim holds each pin within 12 ps of the tiles' own mean where whole cells allow; at FF the tiles as a whole lie 13.1 ps after the top's mean on average, which one more root delay cell would not improve (the prediction above), so the two latest tiles pass the bound.
+
+Sign-off's clock check counts 1,149 register clock pins over 60 ps of slew at TT, led by ``u_candidate_store.g_sector[10].g_rank[0].entry_payload[23]`` at 278.8 ps, as before the ECO. Walking that pin's clock back through the database: its leaf buffer drives 12 registers spread over 10.0 x 230.0 um (``clknet_2_1__leaf_u_candidate_store.g_sector[10].g_rank[0].entry_clk``), two levels below the rank's clock gate. The tree clusters each gate's registers wherever their data placed them, and the candidate store's registers of one rank lie along the die's height. Only this leaf was examined.
+
 Not checked
 -----------
 
 - Sign-off ran its timing check only (``--only timing``); drc, LVS, power, IR, antenna, routing, the faults and the other checks did not run on r18 or r19, and no full ``make signoff`` ran in this session.
-- The clock slew misses at TT (1,149 register clock pins over 60 ps, worst 278.8 ps behind ``u_candidate_store.g_sector[10]``'s clock gates) stand as before the ECO (1,148 in r18); their cause was not examined.
-- ``make clock-skew``, ``make view-accuracy`` and ``make top-view-accuracy`` did not run on r19's final views when this record was written, nor did the top's scan shift simulation. The view comparison above is of r18 before its ECO.
+- Of the 1,149 clock pins over their slew limit at TT only the worst one's leaf was examined.
+- ``make view-accuracy`` and ``make top-view-accuracy`` did not run on r19's final views when this record was written, nor did the top's scan shift simulation. The view comparison above is of r18 before its ECO.
 - Run A's and run C's hold repairs report their buffer counts in a way that did not add up against the buffers that the gathering moved (run C: 22, 16 and 62 in the repair's three passes, 1,063 moved); the database's cell counts were not compared.
 - Run C's setup repair still reports 5 buffers taken out (``[INFO RSZ-0059] Removed 5 buffers.``) although it runs with ``-skip_buffer_removal``; it did not stop with GRT-0703, and which buffers these were was not examined.
 - The release of launch delay and the marking of nets without wire have each run once on this database, the marking only in a routing session outside the stage.
