@@ -279,5 +279,5 @@ Each change below was made at the cause that a layout run showed. The cases were
    * - K16
      - After the ECO of r18 the net from sector 14's clock trim cell to its leaf had no wire: the trim made it ahead of the incremental global route, which takes only the nets that change after its start, and the detailed router left the unguided net unrouted without a marker (record r19).
      - serious
-     - The round connects one pin of each net without a wire again once the incremental global route has started, which marks it, and stops if a net of two pins or more has no wire after its detailed route (commit b1f24ea).
-     - Sign-off's parasitics check on r19's final views names the net; a routing session on a copy of run C's database marked it and no other (record r19); no full round has run with it
+     - The round stops if a net of two pins or more has no wire after its detailed route (commit b1f24ea). It also connects one pin of each such net again once the incremental global route has started, but that left the net unrouted in a test; routing it is open.
+     - Sign-off's parasitics check on r19's final views names the net; a routing session on a copy of run C's database marked it and left it without wire (record r19)

@@ -168,14 +168,16 @@ The final stage could not take the ECO's database as it stood: it estimated para
 
 Hold at FF is met in both modes (+1.1 ps), where r18 read -28.4 ps in operation and -32.5 ps in shift before its ECO. The parasitics check names a net without wire: ``clk_tile_trim_557728`` runs from sector 14's trim cell to the tile's clock leaf, which stand two rows (0.54 um) apart, and has no wire in the database. The trim inserts its cells ahead of the incremental global route, which only routes the nets that change after it starts; the other trim cells were moved by the legalization and so marked, this one was not, and the detailed router, with no guide for the net, left it unrouted and counted no marker. The tile behind it is timed through the pin's capacitance alone, so every figure above for sector 14's registers lacks that wire.
 
-The round now collects every net of two pins or more without a wire once the incremental global route has started, connects one of its pins again, which marks the net for that route, and stops with an error when such a net is left after the detailed route. A routing session on a copy of run C's database (``build/top_eco7fix``; the round's global route, marking and detailed route, without its repairs) found this one net and no other; its detailed route, over the whole die on 12 threads, had reached 70% of its first pass with 0 markers when this record was written:
+The round now collects every net of two pins or more without a wire once the incremental global route has started, connects one of its pins again, which marks the net for that route, and stops with an error when such a net is left after the detailed route (commit b1f24ea). A routing session on a copy of run C's database (``build/top_eco7fix``; the round's global route, marking and detailed route, without its repairs) tested the marking, and it does not route the net:
 
 .. code-block:: text
 
    wireless before: clk_tile_trim_557728
    [INFO FLW-0188] 1 nets without wires marked for the incremental global route
+   [INFO DRT-0199]   Number of violations = 0.
+   wireless after: clk_tile_trim_557728
 
-That session is a test of the marking, not a stage: its database is not the flow's product, and no full round has run with the change.
+The other trim cells of run C, which the legalization moved, had their nets routed, so the move, not the change of the net's pins, is what took them into the route, or the net's two pins, two rows apart, leave the global route nothing to guide; which of the two was not found. The marking is therefore no fix, and the check after the detailed route, which would have named this net, now stops a round that leaves one. The next round has to route such a net before it can finish, for example by placing the trim cells inside the incremental global route or by routing the net on its own. That session is a test, not a stage: its database is not the flow's product.
 
 Flat timing of run C's final views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -271,7 +273,8 @@ Not checked
 
 - Sign-off ran its timing check only (``--only timing``); drc, LVS, power, IR, antenna, routing, the faults and the other checks did not run on r18 or r19, and no full ``make signoff`` ran in this session.
 - Of the 1,149 clock pins over their slew limit at TT only the worst one's leaf was examined.
-- ``make view-accuracy`` and ``make top-view-accuracy`` did not run on r19's final views when this record was written, nor did the top's scan shift simulation. The view comparison above is of r18 before its ECO.
+- ``make top-view-accuracy`` and the top's scan shift simulation did not run on r19's final views. The view comparison above is of r18 before its ECO.
 - Run A's and run C's hold repairs report their buffer counts in a way that did not add up against the buffers that the gathering moved (run C: 22, 16 and 62 in the repair's three passes, 1,063 moved); the database's cell counts were not compared.
 - Run C's setup repair still reports 5 buffers taken out (``[INFO RSZ-0059] Removed 5 buffers.``) although it runs with ``-skip_buffer_removal``; it did not stop with GRT-0703, and which buffers these were was not examined.
-- The release of launch delay and the marking of nets without wire have each run once on this database, the marking only in a routing session outside the stage.
+- The release of launch delay has run once, in run C. The marking of nets without wire ran only in a routing session outside the stage, where it left the net unrouted.
+- ``make view-accuracy`` on r19's final views ran and failed in every session before timing: each names ``clk_tile_trim_557736/Y`` as a driver with loads and no parasitics and stops, as it should.

@@ -4,7 +4,9 @@
 # nor detail routed: after the ECO of r18, sector 14's clock leaf had no wire
 # from its trim cell (clk_tile_trim_557728, record r19). One pin of each such
 # net is connected again once the incremental route has started, which marks
-# the net for it.
+# the net for it; in a test on r19's database the marked net still came out
+# without wire (record r19), so the check after the detailed route is what
+# holds, and a round that leaves such a net stops there.
 proc wireless_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {

@@ -46,13 +46,13 @@ Closed:
 - The top's abstract opens M1 to M5 exactly over the keep-out, and the own check of the fit around the monitor (`make check-monitor-fit`) passes every item on r11's layout. Each own check has a `[[fault]]` entry in `signoff/tiv_top.toml`.
 
 Open:
-- The ECO round on r18's routed top now converges (record r19). Its first converged run read setup -248.5 ps, because the resizer had timed every net that it edited without wire and the hold buffers ahead of the link ports' routed port buffers had been moved on to the link registers; commit 31f8d7d times edited nets with the placement estimate, keeps every other net's extracted parasitics, gathers hold buffers only through new cells, keeps buffers in the setup repair (its buffer removal stopped with GRT-0703 inside the incremental global route) and predicts the root balancing's shift instead of taking a trial cell out. Run C of that flow routed 2,996 nets again to 0 violations in 1:24:15 on 12 threads; its final views read setup -45.8 ps at SS inside the ranking block, hold met at FF in both modes and -2.0 ps at SS on one link port, and 80 slew misses at SS on tiles' link pins. The net from sector 14's clock trim cell to its leaf (`clk_tile_trim_557728`) has no wire: the trim made it ahead of the incremental global route, which never marked it. The round now marks every net without a wire for that route and fails if one is left after the detailed route (commit b1f24ea); a routing session on a copy of run C's database marked that net and no other (record r19), and no full round has run with it.
+- The ECO round on r18's routed top now converges (record r19). Its first converged run read setup -248.5 ps, because the resizer had timed every net that it edited without wire and the hold buffers ahead of the link ports' routed port buffers had been moved on to the link registers; commit 31f8d7d times edited nets with the placement estimate, keeps every other net's extracted parasitics, gathers hold buffers only through new cells, keeps buffers in the setup repair (its buffer removal stopped with GRT-0703 inside the incremental global route) and predicts the root balancing's shift instead of taking a trial cell out. Run C of that flow routed 2,996 nets again to 0 violations in 1:24:15 on 12 threads; its final views read setup -45.8 ps at SS inside the ranking block, hold met at FF in both modes and -2.0 ps at SS on one link port, and 80 slew misses at SS on tiles' link pins. The net from sector 14's clock trim cell to its leaf (`clk_tile_trim_557728`) has no wire: the trim made it ahead of the incremental global route, which never marked it. The round now marks every net without a wire for that route and stops if one is left after its detailed route (commit b1f24ea), but in a routing session on a copy of run C's database the marked net still came out without wire (record r19), so the marking is no fix: the check makes the next round fail on such a net instead of writing it, and routing it is open.
 - Ranking block: the group key registers launch behind three delay cells of the tree's latency balancing (77 ps at SS) into list registers that an early leaf clocks, so with the 5% derates over about 320 ps of unshared clock the launch lies 79 ps after the capture. The round's new release of launch delay found those cells and kept them, since 96 registers behind them capture with only +13.9 ps of setup; the setup repair resized the paths from -64.6 to -45.8 ps. This is the clock structure item below: the trees and their derates, not the logic.
 - Detailed routing of the top took 13,240 s on 12 threads for r18 (first pass 0:51:46, 9.5 CPU hours), against 18,824 s for r15 and 104 minutes for r13's top. Spreading the east strip's logic did not change the first pass's pace (r17), the decap and fill cells cost 3% of it, and which change of r17 and r18 shortened r18's later passes was not isolated. The ECO's incremental route took 1:10:03 (r19, run A) and 1:24:15 (run C) on 12 threads, where r16's stalled. A route and its ECO still do not fit one working session with its records, so the route is started from a saved global route.
 - The top is not signed off on the current RTL. Sign-off's timing check on r19's final views (`signoff run signoff/tiv_top.toml --only timing`, record r19) ends SIGNOFF FAIL with parasitics failed (the net without wire above), slack, clocks and electrical open, and corners, exceptions, constrained and sdc passed. Clocks: 30 of 1,691 port registers lie up to 58.5 ps from the mean at SS against the 49.9 ps bound (sector 9's link registers), and 1,149 of 6,782 register clock pins exceed 60 ps of slew at TT, worst 278.8 ps behind the candidate store's clock gates (`u_candidate_store.g_sector[10]`), as before the ECO (1,148 in r18); its cause was not examined in this session. The drc, LVS, power, IR, antenna, routing and the other sign-off checks did not run on r18 or r19; the last full sign-off of the top (r11) is in `signoff/pending`.
 - Clock structure: the two trees still share nothing after the clock pin, so the 5% derates act on the unshared latency of each side; in the ranking block they add to the launch delay above. After r19's ECO the tiles' registers lie from -1.4 to +14.1 ps of the top's mean at SS and from +1.9 to +29.4 ps at FF, as the round reads them before its repair. `make clock-skew` on r19's final views fails: the tiles' registers lie from -0.6 to +22.4 ps of the top's mean at SS, within the 30 ps bound, but from +2.3 to +39.4 ps at FF, where sectors 4 (+39.4 ps) and 2 (+32.4 ps), whose pad cells the trim took out, are beyond it, and the net without wire fails it at both corners (r15 before its ECO: +59.2 to +111.4 ps at SS). One leaf examined behind the candidate store's clock gates, whose clock pins miss their slew limit at TT, drives 12 registers spread over 10 x 230 um (`clknet_2_1__leaf_u_candidate_store.g_sector[10].g_rank[0].entry_clk`): the tree clusters a gate's registers wherever their data placed them.
 - Accuracy of the tile's views: on r18's final views before its ECO, `make view-accuracy` with the tile's views of commit 1faaea2 puts links, window, configuration and reset within 10 ps of flat timing at SS and FF, hold of every class within 5.6 ps, and every shift class within 10 ps, but the candidate outputs of sectors 3, 5 and 14 read up to 23.1 ps optimistic at FF (20.7 ps at SS). The tile's output buffer stands away from its pin, and the view cannot carry the 0.87 kOhm of tile wire in series with the top's long net to its first repeater (record r19, review item K15). The fix lies in the tile (output buffers at their pins, or a capacitance limit on its output pins) and is not made.
-- Flat timing of r19's final views (`make flat-timing`, record r19) at SS: in operation setup -45.8 ps on 168 endpoints (the ranking block, as in sign-off), hold +9.5 ps, the accumulate loop +78.5 to +78.6 ps in all 16 instances, every sector's link setup and hold positive; in shift setup +816.1 ps and hold +3.7 ps; its parasitics item fails on the trim net without wire. At FF in operation setup +221.0 ps and hold +4.3 ps, every link item positive. In shift at FF setup +909.5 ps and hold +4.3 ps; each of the four sessions fails on the net without wire, and operation at SS on setup as well. The top's scan shift simulation, `make top-view-accuracy` and the other own checks did not run on r19, and the shift pass of the hold repair (commit c4570ba) has not run in a stage, since r18's global route predates it. On r15's final views before the ECO, the top's hand-off Liberty came within 10 ps of flat timing on every operation class at SS and FF (record r17). The top's hand-off views are not committed.
+- Flat timing of r19's final views (`make flat-timing`, record r19) at SS: in operation setup -45.8 ps on 168 endpoints (the ranking block, as in sign-off), hold +9.5 ps, the accumulate loop +78.5 to +78.6 ps in all 16 instances, every sector's link setup and hold positive; in shift setup +816.1 ps and hold +3.7 ps; its parasitics item fails on the trim net without wire. At FF in operation setup +221.0 ps and hold +4.3 ps, every link item positive. In shift at FF setup +909.5 ps and hold +4.3 ps; each of the four sessions fails on the net without wire, and operation at SS on setup as well. The top's scan shift simulation, `make top-view-accuracy` and the other own checks did not run on r19, and `make view-accuracy` on r19 stops in every session on the net without wire, and the shift pass of the hold repair (commit c4570ba) has not run in a stage, since r18's global route predates it. On r15's final views before the ECO, the top's hand-off Liberty came within 10 ps of flat timing on every operation class at SS and FF (record r17). The top's hand-off views are not committed.
 - Carried over: the link word registers are not clock gated (review item L5); the tile's synthesis is redone when its design file's bench list changes; the cone-sum and configuration-stage mutants are argued unobservable and stay listed.
 
 ## Release
