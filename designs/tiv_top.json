@@ -78,7 +78,10 @@
       "+test=reset_apb",
       "+test=apb",
       "+test=enable_phases",
-      "+test=sequence"
+      "+test=sequence",
+      "+test=reset_armed",
+      "+test=enable_pulse",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/plan.rst",

@@ -109,7 +109,7 @@ Candidate output
      - 128
      - Two output words. Bits 63:0 carry rank 2k and bits 127:64 rank 2k+1 on output cycle k.
 
-Every processed crossing gives exactly twelve output words, two a cycle on six consecutive cycles, ranked from 0 (the best) to 11. Crossings leave in the order in which they arrived. While ``cand_valid`` is low, ``cand_first`` and every bit of ``cand_word`` are 0. While the core reset is active, ``cand_valid`` is low.
+Every processed crossing gives exactly twelve output words, two a cycle on six consecutive cycles, ranked from 0 (the best) to 11. Crossings leave in the order in which they arrived. While ``cand_valid`` is low, ``cand_first`` and every bit of ``cand_word`` are 0. From the first ``clk`` edge after ``rst_n`` falls until the core reset ends, ``cand_valid`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +294,7 @@ Register map
 
 Unused bits read as 0 and ignore writes. In ``ID`` the digit S is ``SEEDS``, so the value is 0x54495603 with three seeds.
 
-Each counter is 48 bits wide and saturates at 2\ :sup:`48`-1. The lower address of a pair reads bits 31:0 and the higher one bits 47:32 in its bits 15:0. Both read the snapshot, never the live count, so the two halves of a pair always belong together. A write to ``SNAP`` sets ``STATUS.SNAP_BUSY``, copies all seven live counters into the snapshot in one ``clk`` cycle, and clears ``SNAP_BUSY`` when the copy has been acknowledged back into ``pclk``, within 8 ``pclk`` cycles. The counters and the snapshot are cleared by the core reset. The APB reset leaves them unchanged. An APB reset that interrupts a snapshot ends the request, and a ``SNAP`` written within 8 ``pclk`` cycles after that reset can complete on the copy that the interrupted request took.
+Each counter is 48 bits wide and saturates at 2\ :sup:`48`-1. The lower address of a pair reads bits 31:0 and the higher one bits 47:32 in its bits 15:0. Both read the snapshot, never the live count, so the two halves of a pair always belong together. A write to ``SNAP`` sets ``STATUS.SNAP_BUSY``, copies all seven live counters into the snapshot in one ``clk`` cycle, and clears ``SNAP_BUSY`` when the copy has been acknowledged back into ``pclk``, within 8 ``pclk`` cycles. The core reset clears the counters, and counter reads return 0 from the core reset until a ``SNAP`` after it completes. The snapshot itself changes only while ``SNAP_BUSY`` is 1, so a counter read that is not refused never sees it change. The APB reset leaves the counters and the snapshot unchanged. A word or a sequence error is counted within 8 ``clk`` cycles after its cycle at the ports, and a crossing, its seeds and its candidates within 64 ``clk`` cycles after its slot cycle 0. An APB reset that interrupts a snapshot ends the request. ``STATUS.SNAP_BUSY`` can then read 1 for up to three ``pclk`` cycles after the reset ends, and counter reads and ``SNAP`` writes are refused while it does. A ``SNAP`` written within 8 ``pclk`` cycles after that reset can complete on the copy that the interrupted request took.
 
 ``STATUS.IDLE`` is 1 when the sequencer is idle and no crossing is in flight. ``STATUS.CORE_RESET`` is the core reset state carried into ``pclk`` by a synchronizer. ``STATUS`` itself is always readable. All three bits lag the ``clk`` domain by up to three ``pclk`` cycles.
 
@@ -303,13 +303,13 @@ Configuration registers can be written only while ``CTRL.ENABLE`` is 0. The sequ
 Crossing sequence
 -----------------
 
-The sequencer is in one of three states: idle, arming and running. The core reset puts it into idle without a slot phase. ``CTRL.ENABLE`` reaches the sequencer through a two-stage synchronizer, and the sequencer reads that synchronized level once per slot, in slot cycle 24, so each crossing is processed whole or not at all.
+The sequencer is in one of three states: idle, arming and running. The core reset puts it into idle without a slot phase. ``CTRL.ENABLE`` reaches the sequencer through a two-stage synchronizer. A running sequencer decides in slot cycle 24 whether the crossing of the next slot is processed, so each crossing is processed whole or not at all.
 
 * Idle. Without a slot phase the sequencer reads the enable in every cycle, otherwise in slot cycle 24. When it reads 1, it copies the configuration into the shadow and arms.
-* Arming. The next ``trk_bx_start`` pulse, in whatever phase it comes, sets the slot phase, which counts freely from then on. It is never counted as a sequence error. The crossing of that pulse is not processed and its words are dropped, because the window of the first crossing is driven a cycle ahead of its words. The sequencer then runs, and reads the enable for the first time in the slot cycle 24 that follows, so an ``ENABLE`` cleared while it arms ends the run before any crossing is processed.
-* Running. In slot cycle 24 the sequencer reads the enable. At 1 the crossing of the following slot is processed. At 0 it is not, and the sequencer returns to idle while the crossings already in flight finish and are sent.
+* Arming. The sequencer reads the enable in every cycle, and at 0 it returns to idle, keeping its slot phase if it has one. Otherwise the next ``trk_bx_start`` pulse, in whatever phase it comes, sets the slot phase, which counts freely from then on. It is never counted as a sequence error. The crossing of that pulse is not processed and its words are dropped, because the window of the first crossing is driven a cycle ahead of its words. The sequencer then runs. A pulse in the ``clk`` cycle in which the sequencer reads the enable as 1 is the arming pulse. Idle without a slot phase, it reads 1 from the third or fourth ``clk`` cycle after the ``pclk`` edge that completes the ``ENABLE`` write, and from the first or second cycle after a core reset ends.
+* Running. The sequencer reads the enable in every cycle. In slot cycle 24 the crossing of the following slot is processed if the enable reads 1 there and has read 1 in every cycle since the sequencer began to run or since the previous slot cycle 24. Otherwise it is not, and the sequencer returns to idle while the crossings already in flight finish and are sent. Any 0 of ``ENABLE`` therefore takes the sequencer back to idle, and the configuration is copied again before the next crossing is processed, however briefly ``ENABLE`` was cleared.
 
-A processed crossing has its window open in slot cycles 0 to 7, its tag latched in slot cycle 0 and ``CROSSINGS`` incremented. While the sequencer is idle with a slot phase, or running, a ``trk_bx_start`` pulse in any slot cycle other than 0 is counted in ``SEQ_ERRORS`` and moves nothing. A missing pulse is not an error. Pulses before a slot phase exists are ignored.
+A processed crossing has its window open in slot cycles 0 to 7, its tag latched in slot cycle 0 and ``CROSSINGS`` incremented. While the sequencer is idle with a slot phase, or running, a ``trk_bx_start`` pulse in any slot cycle other than 0 is counted in ``SEQ_ERRORS`` and moves nothing. A missing pulse is not an error. Pulses before a slot phase exists are ignored. Every cycle in which ``trk_bx_start`` is high counts as a pulse.
 
 Resets in operation
 -------------------
@@ -320,9 +320,9 @@ Resets in operation
    * - Event
      - Outcome
    * - Core reset alone
-     - Crossings in flight are lost and ``cand_valid`` stays low. Links are ignored. The counters, the snapshot, the tag and the shadow are cleared, and the sequencer is idle without a slot phase. APB keeps working: counter reads and ``SNAP`` writes are refused, other registers behave normally. When the reset ends with ``CTRL.ENABLE`` at 1, the sequencer copies the configuration, arms at the next pulse and processes the crossing of the pulse after that.
+     - Crossings in flight are lost and ``cand_valid`` stays low. Links are ignored. The counters, the tag and the shadow are cleared, counter reads return 0 until the next ``SNAP``, and the sequencer is idle without a slot phase. APB keeps working: counter reads and ``SNAP`` writes are refused, other registers behave normally. When the reset ends with ``CTRL.ENABLE`` at 1, the sequencer copies the configuration, arms at the next pulse and processes the crossing of the pulse after that.
    * - APB reset alone
-     - All APB registers take their reset values, so ``CTRL.ENABLE`` is 0. The engine finishes the crossings in flight, sends them, and stays idle until software sets ``ENABLE`` again. The counters, the snapshot and the shadow keep their values. Transfers wait while the reset is active.
+     - All APB registers take their reset values at the first ``pclk`` edge after ``presetn`` falls, so ``CTRL.ENABLE`` is 0. The engine finishes the crossings in flight, sends them, and stays idle until software sets ``ENABLE`` again. An arming sequencer returns to idle, and a running one at its next slot cycle 24, also when ``ENABLE`` is set again before it. When it reads ``ENABLE`` at 1 after that, it copies the configuration registers as they are then. The counters, the snapshot and the shadow keep their values. Transfers wait while the reset is active.
    * - Both resets
      - Both outcomes above.
 
@@ -344,8 +344,10 @@ Requests that meet
      - Refused with ``apb_pslverr``.
    * - Counter read during a snapshot
      - Refused with ``apb_pslverr`` and zero data.
+   * - Core reset while ``STATUS.SNAP_BUSY`` is 1
+     - The snapshot holds 0 or the counts of a cycle after the reset, and ``SNAP_BUSY`` clears within 8 ``pclk`` cycles after the reset ends.
    * - ``ENABLE`` cleared or set in any slot cycle
-     - The synchronized level read in slot cycle 24 decides the next crossing, which is processed whole or not at all. Which crossing is the first or last one processed depends on the synchronizer delay and may differ by one.
+     - The synchronized level in slot cycle 24, and in every cycle since the previous one, decides the next crossing, which is processed whole or not at all. Which crossing is the first or last one processed depends on the synchronizer delay and may differ by one.
    * - ``trk_bx_start`` at another phase while running
      - Counted in ``SEQ_ERRORS``. The slot phase, the window and the output are unchanged.
    * - Words in slot cycles 8 to 24

@@ -83,7 +83,7 @@ Only these signals cross between ``pclk`` and ``clk``:
      - two-stage synchronizer
    * - configuration registers
      - to ``clk``
-     - held data, copied into the shadow when the synchronized enable starts the sequencer, and never written while ``ENABLE`` is 1
+     - held data, copied into the shadow when the synchronized enable starts the sequencer, and never written while ``ENABLE`` is 1. The APB reset changes them at the edge that clears ``ENABLE``, and the sequencer, which returns to idle on any 0 of the enable, copies them again before a crossing uses them
    * - snapshot request
      - to ``clk``
      - four-phase handshake, two-stage synchronizer each way
@@ -92,8 +92,8 @@ Only these signals cross between ``pclk`` and ``clk``:
      - two-stage synchronizer
    * - counter snapshot
      - to ``pclk``
-     - held data, read only while the handshake is quiet
-   * - core reset state, idle state
+     - held data, changed only inside the handshake, which the core reset does not touch, and read only while the handshake is quiet
+   * - core reset state, idle state, snapshot cleared by the core reset
      - to ``pclk``
      - two-stage synchronizer
 
@@ -147,7 +147,7 @@ The track buffer is the stage that is busy longest, from its first write in cycl
 Top pipeline and latency
 ------------------------
 
-The top registers every link word and valid bit once on its way to its tile, together with a copy of the window for each sector, because a link arrives 450 ps into the cycle and the farthest tiles lie up to 420 um from the west pins. The configuration is registered once more near each band, in the cycle after the shadow loads and in every cycle of the core reset, so that it reaches the farthest tile of the band in a full cycle and the tiles see the shadow's reset values. The first window of a run reaches the tile pins more than 20 cycles after the shadow loads. The status counters take the valid bits from the link registers and register the window themselves, so that both stay one cycle after the ports, as the counters' own port registers had them; a register that leaves reset with the counters masks the first cycle after a reset, in which the link registers, which have no reset, still hold the valid bits of the last reset cycle. The counts are the same in every cycle, and no port path crosses the die to the counters. The top registers the sixteen candidate buses twice on their way to the ranking logic, because the farthest tiles lie more than a cycle of wire away, and writes every slot into a candidate store indexed by sector and seed rank. The ranking keeps a sorted list of twelve 25-bit keys {survivor, SIG, ~sector, ~rank}, which are unique and sort in output order, and inserts four keys a cycle. A sorting network on all 16 x ``SEEDS`` keys, as first planned, would have cost about 20,000 cells, as much as all other top logic together, while the list costs about 5,000. The output formatter fetches eta, phi and z0 of the two words of each output cycle from the store by the sector and rank that each key carries.
+The top registers every link word and valid bit once on its way to its tile, together with a copy of the window for each sector, because a link arrives 450 ps into the cycle and the farthest tiles lie up to 420 um from the west pins. The configuration is registered once more near each band, in the cycle after the shadow loads and in every cycle of the core reset, so that it reaches the farthest tile of the band in a full cycle and the tiles see the shadow's reset values. The first window of a run reaches the tile pins more than 20 cycles after the shadow loads. The status counters take the valid bits from the link registers and register the window themselves, so that both stay one cycle after the ports, as the counters' own port registers had them, and no port path crosses the die to the counters. The counters leave the core reset one edge after the domain, with their registered copy of it, so their own reset clears the valid bits of the last reset cycle, which the link registers, having no reset, pass on in the first cycle after the reset, and every valid bit from the first cycle after the core reset on is counted. The snapshot and its handshake take no core reset, so the snapshot changes only while counter reads are refused. The core reset instead sets a mark that reaches ``pclk`` through a synchronizer and makes counter reads return 0, and only a copy whose two halves were both taken after the reset clears it. The top registers the sixteen candidate buses twice on their way to the ranking logic, because the farthest tiles lie more than a cycle of wire away, and writes every slot into a candidate store indexed by sector and seed rank. The ranking keeps a sorted list of twelve 25-bit keys {survivor, SIG, ~sector, ~rank}, which are unique and sort in output order, and inserts four keys a cycle. A sorting network on all 16 x ``SEEDS`` keys, as first planned, would have cost about 20,000 cells, as much as all other top logic together, while the list costs about 5,000. The output formatter fetches eta, phi and z0 of the two words of each output cycle from the store by the sector and rank that each key carries.
 
 .. list-table::
    :header-rows: 1
@@ -186,15 +186,21 @@ The reference model in ``model/`` computes the candidate slots of every tile and
    * - ``test=review``
      - R1, R2, R11, the overlap case P1 and the radius edges, one line per finding
    * - ``test=reset_core``
-     - ``rst_n`` alone in mid-traffic and as a four-cycle pulse, counter reads refused during it, an access in the first ``pclk`` cycle after it, the first crossing after each reset with tag 0, then pulses of one cycle and of less than one cycle at every slot cycle of a crossing in flight, each followed by two crossings and an exact read of ``SEEDS_FOUND`` and ``SEEDS_VETOED``
+     - the valid bits of one cycle around a release, counted exactly from the first cycle after the core reset, then ``rst_n`` alone in mid-traffic and as a four-cycle pulse, counter reads refused during it, an access in the first ``pclk`` cycle after it, the first crossing after each reset with tag 0, then pulses of one cycle and of less than one cycle at every slot cycle of a crossing in flight, each followed by two crossings and an exact read of ``SEEDS_FOUND`` and ``SEEDS_VETOED``
    * - ``test=reset_apb``
      - ``presetn`` alone in mid-traffic with a read waiting through it, the drain, reset values, counters kept, an access in the first cycle after the reset
    * - ``test=apb``
      - register map, widths and unused bits, every refused case including the configuration write while ``ENABLE`` is 1 (P2), snapshot pairs, ``SNAP_BUSY``, the reset bypass in test mode
    * - ``test=enable_phases``
-     - ``ENABLE`` cleared and set at every slot cycle in running traffic
+     - ``ENABLE`` cleared and set at every slot cycle in running traffic, and cleared for two ``pclk`` cycles between two slot cycles 24, which must stop the run and copy the configuration again
    * - ``test=sequence``
      - pulses before a slot phase, at slot cycles 1 to 24 and missing, words in slot cycles 8 to 24 and while disabled, the crossing of the locking pulse
+   * - ``test=reset_armed``
+     - ``presetn`` while the sequencer arms on a configuration that vetoes every seed, then one that vetoes none, with and without a slot phase; no crossing after ``ENABLE`` is set again may use the first
+   * - ``test=enable_pulse``
+     - ``ENABLE`` set and cleared in back-to-back transfers around a slot cycle 24, pulses missing, the documented reconfiguration, and the new configuration in every crossing after it
+   * - ``test=reset_both``
+     - both resets with a short core reset and ``ENABLE`` set by the first transfer after them, with pulses paused, running, and placed before the APB reset clears ``ENABLE``; every crossing after it uses the registers' reset values
 
 Sign-off runs the same testbench on the synthesized and the final netlists, measures coverage of lines and branches, and draws mutants at both levels. Continuous integration runs the testbench on the RTL with coverage and mutants, for the tile and for the top. The project's own checks cover what sign-off does not measure:
 
@@ -217,6 +223,8 @@ Sign-off runs the same testbench on the synthesized and the final netlists, meas
      - a shift simulation through every chain of the final netlists
    * - reset states
      - a four-state simulation in Icarus in which no control output is unknown after reset
+   * - snapshot reads
+     - a simulation of ``tiv_top`` in Verilator with core and APB resets at drifting phases against back-to-back counter reads, which fails when a read that completes without error returns bits that changed within the crossing's 10 ns bound before they were loaded
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

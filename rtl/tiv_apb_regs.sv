@@ -15,6 +15,7 @@ module tiv_apb_regs
   output logic                                      apb_pready,
   output logic                                      apb_pslverr,
   input  logic                                      snap_busy,
+  input  logic                                      snapshot_cleared,
   input  logic                                      core_rst_n,
   input  logic                                      core_idle,
   input  logic [COUNTERS-1:0][COUNTER_BITS-1:0]     snapshot,
@@ -82,6 +83,7 @@ module tiv_apb_regs
   logic error;
   logic [COUNTERS-1:0][31:0] counter_term;
   logic [COUNTERS:0][31:0] counter_chain;
+  logic [31:0] counter_data;
   logic [31:0] read_data;
   logic write;
 
@@ -141,7 +143,7 @@ module tiv_apb_regs
                | (hit_snap & apb_pwrite & snap_blocked)
                | (hit_counter & ~apb_pwrite & snap_blocked);
 
-  // snapshot read, refused below while the handshake runs or the core is in reset
+  // snapshot read, refused below while the handshake runs or the core is in reset, and 0 after a core reset
   for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_counter
     logic [31:0] half;
 
@@ -151,6 +153,7 @@ module tiv_apb_regs
   end
 
   assign counter_chain[0] = '0;
+  assign counter_data = counter_chain[COUNTERS] & {32{~snapshot_cleared}};
 
   assign read_data = ({32{hit_id}} & ID_VALUE)
                    | ({32{hit_ctrl}} & 32'(ctrl_enable))
@@ -162,7 +165,7 @@ module tiv_apb_regs
                    | ({32{hit_veto_a}} & 32'(veto_a))
                    | ({32{hit_veto_b}} & 32'(veto_b))
                    | ({32{hit_pick_phi}} & 32'(pick_phi))
-                   | counter_chain[COUNTERS];
+                   | counter_data;
 
   // response registers load in every cycle, in reset too, so a transfer held over a reset returns the values after it
   always_ff @(posedge pclk) begin

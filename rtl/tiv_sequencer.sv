@@ -35,6 +35,7 @@ module tiv_sequencer
   logic slot_last;
   logic lock;
   logic start;
+  logic enable_dropped;
 
   tiv_sync u_enable_sync (
     .clk      (clk),
@@ -72,7 +73,17 @@ module tiv_sequencer
 
   // enable sampling
   assign shadow_load = (state == SEQ_IDLE) & enable & (~phase_valid | slot_last);
-  assign start = (state == SEQ_RUNNING) & slot_last & enable;
+  assign start = (state == SEQ_RUNNING) & slot_last & enable & ~enable_dropped;
+
+  // A running sequencer decides only in slot cycle 24, but an ENABLE cleared and set again between two of
+  // those reads may have let software write a new configuration, so any 0 in between stops the run.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_dropped <= 1'b0;
+    end else begin
+      enable_dropped <= (state == SEQ_RUNNING) & ~slot_last & (enable_dropped | ~enable);
+    end
+  end
 
   always_comb begin
     state_next = state;
@@ -83,12 +94,14 @@ module tiv_sequencer
         end
       end
       SEQ_ARMING: begin
-        if (bx_start) begin
+        if (~enable) begin
+          state_next = SEQ_IDLE;
+        end else if (bx_start) begin
           state_next = SEQ_RUNNING;
         end
       end
       SEQ_RUNNING: begin
-        if (slot_last & ~enable) begin
+        if (slot_last & ~start) begin
           state_next = SEQ_IDLE;
         end
       end

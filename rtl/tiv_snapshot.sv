@@ -12,6 +12,7 @@ module tiv_snapshot
   input  logic                                  snap_request,
   input  logic [COUNTERS-1:0][COUNTER_BITS-1:0] count,
   output logic                                  snap_busy,
+  output logic                                  snapshot_cleared,
   output logic [COUNTERS-1:0][COUNTER_BITS-1:0] snapshot
 );
 
@@ -21,7 +22,8 @@ module tiv_snapshot
   logic acknowledge_sync;
   logic capture_low;
   logic capture_high;
-  logic reset;
+  logic running;
+  logic cleared;
   logic low_clk;
   logic high_clk;
   logic [COUNTERS-1:0][LOW_BITS-1:0] snapshot_low;
@@ -53,26 +55,39 @@ module tiv_snapshot
     .data_out (request_sync)
   );
 
-  // a high half takes its carry a cycle late, so it is copied a cycle after the low half and both show the same cycle
+  // A high half takes its carry a cycle late, so it is copied a cycle after the low half and both show the same
+  // cycle. The handshake and the snapshot take no core reset, so the snapshot changes only while pclk refuses
+  // counter reads, and the handshake state clears itself once the request is low.
   assign capture_low = request_sync & ~acknowledge & ~capture_high;
 
   always_ff @(posedge clk) begin
+    capture_high <= capture_low;
+    acknowledge <= request_sync & (acknowledge | capture_high);
+  end
+
+  // The core reset marks the snapshot as cleared instead of clearing it, and pclk reads it as 0 from then on.
+  // Only a copy whose two halves were both taken outside the reset ends the mark.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      capture_high <= 1'b0;
-      acknowledge <= 1'b0;
+      running <= 1'b0;
+      cleared <= 1'b1;
     end else begin
-      capture_high <= capture_low;
-      acknowledge <= request_sync & (acknowledge | capture_high);
+      running <= 1'b1;
+      cleared <= cleared & ~(capture_high & running);
     end
   end
 
-  // snapshot registers
-  assign reset = ~rst_n;
+  tiv_sync u_cleared_sync (
+    .clk      (pclk),
+    .data_in  (cleared),
+    .data_out (snapshot_cleared)
+  );
 
+  // snapshot registers
   tiv_clock_gate u_low_gate (
     .clk          (clk),
     .enable       (capture_low),
-    .force_enable (reset),
+    .force_enable (1'b0),
     .test_enable  (test_enable),
     .gated_clk    (low_clk)
   );
@@ -80,26 +95,18 @@ module tiv_snapshot
   tiv_clock_gate u_high_gate (
     .clk          (clk),
     .enable       (capture_high),
-    .force_enable (reset),
+    .force_enable (1'b0),
     .test_enable  (test_enable),
     .gated_clk    (high_clk)
   );
 
   for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_counter
     always_ff @(posedge low_clk) begin
-      if (reset) begin
-        snapshot_low[counter] <= '0;
-      end else begin
-        snapshot_low[counter] <= count[counter][LOW_BITS-1:0];
-      end
+      snapshot_low[counter] <= count[counter][LOW_BITS-1:0];
     end
 
     always_ff @(posedge high_clk) begin
-      if (reset) begin
-        snapshot_high[counter] <= '0;
-      end else begin
-        snapshot_high[counter] <= count[counter][COUNTER_BITS-1:LOW_BITS];
-      end
+      snapshot_high[counter] <= count[counter][COUNTER_BITS-1:LOW_BITS];
     end
 
     assign snapshot[counter] = {snapshot_high[counter], snapshot_low[counter]};

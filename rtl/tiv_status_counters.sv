@@ -19,7 +19,6 @@ module tiv_status_counters
 
   localparam int HALF_LINKS = SECTORS * LINKS / 2;
 
-  logic running;
   logic window;
   logic [SECTORS*LINKS-1:0] accepted;
   logic [SECTORS*LINKS-1:0] dropped;
@@ -36,22 +35,19 @@ module tiv_status_counters
 
   // The valid bits come from the link registers, one cycle after the ports
   // and without a reset, so the window is registered here to stay beside
-  // them. In the first cycle after a reset the link registers still hold the
-  // valid bits of the last reset cycle: running is 0 there and masks them, as
-  // a reset register of the valid bits would.
+  // them. The reset of this block is the core reset registered once more, so
+  // it still clears the counts of the last cycle of the core reset, and the
+  // first cycle after it is counted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      running <= 1'b0;
       window <= 1'b0;
     end else begin
-      running <= 1'b1;
       window <= trk_window;
     end
   end
 
-  // window is 0 while running is 0, since both leave reset together
   assign accepted = link_valid & {(SECTORS*LINKS){window}};
-  assign dropped = link_valid & {(SECTORS*LINKS){running & ~window}};
+  assign dropped = link_valid & {(SECTORS*LINKS){~window}};
 
   // word counts, one half of the links each
   for (genvar half = 0; half < 2; half++) begin : g_half

@@ -89,6 +89,7 @@ module tiv_top
 
   logic snap_request;
   logic snap_busy;
+  logic snapshot_cleared;
   logic [COUNTERS-1:0][COUNTER_BITS-1:0] count;
   logic [COUNTERS-1:0][COUNTER_BITS-1:0] snapshot;
 
@@ -169,6 +170,7 @@ module tiv_top
     .apb_pready   (apb_pready),
     .apb_pslverr  (apb_pslverr),
     .snap_busy    (snap_busy),
+    .snapshot_cleared (snapshot_cleared),
     .core_rst_n   (block_rst_n[RST_APB]),
     .core_idle    (core_idle),
     .snapshot     (snapshot),
@@ -255,6 +257,7 @@ module tiv_top
     .snap_request (snap_request),
     .count        (count),
     .snap_busy    (snap_busy),
+    .snapshot_cleared (snapshot_cleared),
     .snapshot     (snapshot)
   );
 

@@ -40,12 +40,19 @@ module tiv_top_tb;
   localparam int CONFIG_BITS [CONFIGS] = '{PT_BITS, D2_BITS, D2_BITS, Z0_BITS, SUM_BITS, VETO_B_BITS, PICK_PHI_BITS};
   localparam logic [31:0] CONFIG_RESET [CONFIGS] = '{40, 655, 10486, 10, 8, 2, 50};
 
-  typedef enum int {LINKS_COUNTED, LINKS_IGNORED, LINKS_QUIET} link_mode_t;
+  // isolation over the whole sector and no signal cone, so that a seed with any other track is vetoed, or none is
+  localparam logic [31:0] CONFIG_VETO_ALL [CONFIGS] = '{40, 0, 131071, 1023, 0, 0, 50};
+  localparam logic [31:0] CONFIG_VETO_NONE [CONFIGS] = '{40, 0, 131071, 1023, 262143, 0, 50};
 
-  // a _MAY state follows a read of slot cycle 24 that may or may not have seen a change of ENABLE, and the one
-  // crossing that this leaves open is matched by its first words or else taken as not processed
-  typedef enum int {SEQ_NOPHASE, SEQ_IDLE, SEQ_ARMING, SEQ_ARMING_MAY, SEQ_RUNNING, SEQ_RUNNING_MAY} sequencer_state_t;
+  typedef enum int {LINKS_COUNTED, LINKS_IGNORED, LINKS_QUIET} link_mode_t;
+  typedef enum int {RESET_GAP, RESET_STEADY, RESET_EARLY} reset_timing_t;
+
+  // The model follows every state that the sequencer can be in, one branch for each outcome of a read that may or
+  // may not have seen a change of ENABLE. A crossing that only some branches process is matched by its first words
+  // or else taken as not processed.
+  typedef enum int {SEQ_NOPHASE, SEQ_IDLE, SEQ_ARMING, SEQ_RUNNING} sequencer_state_t;
   typedef enum int {CROSSING_NOT, CROSSING_MAY, CROSSING_MUST} crossing_class_t;
+  typedef logic [CONFIGS*32-1:0] config_t;
 
   typedef struct {
     int source;
@@ -67,7 +74,15 @@ module tiv_top_tb;
     bit value;
     realtime early;
     realtime late;
+    config_t registers;
   } level_change_t;
+
+  // since is the first read of the enable that the next decision still has to judge
+  typedef struct {
+    sequencer_state_t state;
+    realtime since;
+    config_t shadow;
+  } branch_t;
 
   typedef struct {
     bit write;
@@ -177,6 +192,7 @@ module tiv_top_tb;
   int crossing_sent [MAX_CROSSINGS];
   int crossing_first [MAX_CROSSINGS];
   bit crossing_ok [MAX_CROSSINGS];
+  int variant_next [MAX_CROSSINGS];
 
   // traffic driver and sequencer model
   plan_t schedule [$];
@@ -191,9 +207,15 @@ module tiv_top_tb;
   bit links_full = 1'b0;
   int releases = 0;
   int full_releases = 0;
-  sequencer_state_t sequencer = SEQ_NOPHASE;
+  bit hold_pulses = 1'b0;
+  longint hold_after = -1;
+  branch_t branches [$];
+  branch_t next_branches [$];
   bit core_reset_model = 1'b1;
+  realtime core_end = 0.0;
   level_change_t enable_changes [$];
+  realtime apb_enable_late = -1.0;
+  config_t config_before_reset = '0;
   bit feeding = 1'b0;
   int feed_order [$];
   int feed_next = 0;
@@ -205,6 +227,7 @@ module tiv_top_tb;
   bit check_outputs = 1'b0;
   bit pready_monitor = 1'b1;
   bit current_valid = 1'b0;
+  bit output_cut = 1'b0;
   int burst_cycle = 0;
   logic [TAG_BITS-1:0] current_tag = '0;
   int current_mismatches = 0;
@@ -413,6 +436,7 @@ module tiv_top_tb;
         end
       end
       source_case[x] = id;
+      variant_next[x] = x;
       totals[0] += 1;
       totals[1] += crossing_words[x];
       totals[2] += crossing_found[x];
@@ -535,9 +559,128 @@ module tiv_top_tb;
       for (int r = 0; r < output_total; r++) out_mem[to * OUTPUT_WORDS + r] = {1'b0, words[r]};
       derive_crossing(case_name[moved], to);
       source_case[to] = moved;
+      variant_next[to] = to;
     end
     cases_loaded++;
     crossings_loaded += case_count[id];
+  endtask
+
+  // crossings built here
+
+  function automatic int distance(int a, int b);
+    int difference = a > b ? a - b : b - a;
+    return difference > 255 ? 255 : difference;
+  endfunction
+
+  // the tile slots of a crossing and its ranked output, as the chapter on the datapath defines them
+  function automatic void compute_crossing(int x, logic [31:0] values [CONFIGS]);
+    logic [63:0] words [OUTPUT_WORDS];
+    for (int s = 0; s < sector_total; s++) begin
+      int count = 0;
+      int pt [BUFFER_DEPTH];
+      int eta [BUFFER_DEPTH];
+      int phi [BUFFER_DEPTH];
+      int z0 [BUFFER_DEPTH];
+      bit taken [BUFFER_DEPTH];
+      for (int i = 0; i < link_lines; i++) begin
+        logic [63:0] line = in_mem[x * CASE_LINES + s * link_lines + i];
+        if (line[WORD_BITS]) begin
+          pt[count] = int'(line[PT_MSB:PT_LSB]);
+          eta[count] = int'($signed(line[ETA_MSB:ETA_LSB]));
+          phi[count] = int'($signed(line[PHI_MSB:PHI_LSB]));
+          z0[count] = int'($signed(line[Z0_MSB:Z0_LSB]));
+          taken[count] = 1'b0;
+          count++;
+        end
+      end
+      for (int rank = 0; rank < SEEDS; rank++) begin
+        int best = -1;
+        logic [63:0] slot = '0;
+        for (int i = 0; i < count; i++) begin
+          if (!taken[i] && pt[i] > int'(values[0]) && phi[i] >= -int'(values[6]) && phi[i] < int'(values[6])
+              && (best < 0 || pt[i] > pt[best])) best = i;
+        end
+        if (best >= 0) begin
+          longint sig = 0;
+          longint iso = 0;
+          longint limit;
+          taken[best] = 1'b1;
+          for (int i = 0; i < count; i++) begin
+            int deta = distance(eta[i], eta[best]);
+            int dphi = distance(phi[i], phi[best]);
+            longint d2 = longint'(deta * deta + dphi * dphi) & 'h1FFFF;
+            bit window = (z0[i] > z0[best] ? z0[i] - z0[best] : z0[best] - z0[i]) <= int'(values[3]);
+            if (window && d2 <= longint'(values[1])) sig = (sig + pt[i]) & 'h3FFFF;
+            else if (window && d2 <= longint'(values[2])) iso = (iso + pt[i]) & 'h3FFFF;
+          end
+          limit = (longint'(values[4]) + ((sig * longint'(values[5])) >> 4)) & 'h7FFFFF;
+          slot = {11'h0, 1'b1, iso > limit, 2'(rank), 18'(sig), 11'(eta[best]), 10'(phi[best]), 10'(z0[best])};
+        end
+        slot_mem[x * SLOT_LINES + s * SEEDS + rank] = slot;
+      end
+    end
+    rank_slots(x, words);
+    for (int r = 0; r < output_total; r++) out_mem[x * OUTPUT_WORDS + r] = {1'b0, words[r]};
+  endfunction
+
+  function automatic logic [63:0] track_line(int pt, int eta, int phi, int z0);
+    return {15'h0, 1'b1, 14'(pt), 11'(eta), 10'(phi), 10'(z0), 3'($urandom)};
+  endfunction
+
+  // two strong home seeds in every sector at eta -700 and +700, each with a soft track in its annulus, in random
+  // slot cycles of the window
+  function automatic void isolated_crossing(int x);
+    int place [2 * WINDOW_CYCLES];
+    for (int i = 0; i < total_lines; i++) in_mem[x * CASE_LINES + i] = '0;
+    for (int s = 0; s < sector_total; s++) begin
+      for (int i = 0; i < link_lines; i++) place[i] = i;
+      for (int i = link_lines - 1; i > 0; i--) begin
+        int j = $urandom_range(i);
+        int swap = place[i];
+        place[i] = place[j];
+        place[j] = swap;
+      end
+      for (int seed = 0; seed < 2; seed++) begin
+        int eta = seed == 0 ? -700 : 700;
+        int phi = int'($urandom_range(89)) - 45;
+        int z0 = int'($urandom_range(400)) - 200;
+        int offset = 30 + int'($urandom_range(60));
+        in_mem[x * CASE_LINES + s * link_lines + place[2 * seed]] = track_line(100 + $urandom_range(300), eta, phi, z0);
+        in_mem[x * CASE_LINES + s * link_lines + place[2 * seed + 1]] =
+          track_line(1 + $urandom_range(19), $urandom_range(1) ? eta + offset : eta - offset,
+                     phi + int'($urandom_range(40)) - 20, z0 + int'($urandom_range(20)) - 10);
+      end
+    end
+  endfunction
+
+  // a case of count crossings under the configuration given, with new track words or with those of case inputs
+  task automatic build_case(input string name, input logic [31:0] values [CONFIGS], input int count, input int inputs,
+                            output int id);
+    int base = crossings_loaded;
+    id = cases_loaded;
+    if (id >= MAX_CASES || base + count > MAX_CROSSINGS) begin
+      fail("bench: no room for built crossings");
+      return;
+    end
+    case_name[id] = name;
+    case_base[id] = base;
+    case_count[id] = count;
+    case_config[id] = values;
+    for (int x = base; x < base + count; x++) begin
+      source_case[x] = id;
+      variant_next[x] = x;
+      if (inputs < 0) isolated_crossing(x);
+      else begin
+        int from = case_base[inputs] + x - base;
+        for (int i = 0; i < total_lines; i++) in_mem[x * CASE_LINES + i] = in_mem[from * CASE_LINES + i];
+        variant_next[x] = variant_next[from];
+        variant_next[from] = x;
+      end
+      compute_crossing(x, values);
+      derive_crossing(name, x);
+    end
+    cases_loaded++;
+    crossings_loaded += count;
   endtask
 
   function automatic logic [63:0] expected_word(pending_t p, int rank);
@@ -557,62 +700,200 @@ module tiv_top_tb;
     return seen;
   endfunction
 
-  function automatic void enable_change(bit value, realtime early, realtime late);
+  // registers holds the configuration registers while the new level lasts, which a rise lets the sequencer copy
+  function automatic void enable_change(bit value, realtime early, realtime late, config_t registers);
     level_change_t change;
     change.value = value;
     change.early = early;
     change.late = late;
+    change.registers = registers;
     enable_changes.push_back(change);
   endfunction
 
-  // sequencer model, read of slot cycle 24 of the slot before
-  function automatic crossing_class_t read_decision(realtime at);
-    int seen;
-    if (core_reset_model) return CROSSING_NOT;
-    case (sequencer)
-      SEQ_RUNNING: begin
-        seen = enable_seen(at, 4.0 * clk_period, clk_period);
-        if (seen == 1) return CROSSING_MUST;
-        sequencer = SEQ_IDLE;
-        return seen == 0 ? CROSSING_NOT : CROSSING_MAY;
-      end
-      SEQ_RUNNING_MAY: begin
-        if (enable_seen(at, 4.0 * clk_period, clk_period) != 1) fail("bench: ENABLE changed too soon after it was set");
-        sequencer = SEQ_RUNNING;
-        return CROSSING_MAY;
-      end
-      SEQ_IDLE: begin
-        seen = enable_seen(at, 4.0 * clk_period, clk_period);
-        if (seen == 1) sequencer = SEQ_ARMING;
-        if (seen == 2) sequencer = SEQ_ARMING_MAY;
-        return CROSSING_NOT;
-      end
-      default: return CROSSING_NOT;
-    endcase
+  // a fall from 1 that may arrive within the window, leaving out the start of a core reset that has ended since
+  function automatic bit enable_falls(realtime at, real ahead, real behind);
+    bit level = 1'b0;
+    foreach (enable_changes[i]) begin
+      if (enable_changes[i].early > at + behind) break;
+      if (level && !enable_changes[i].value && enable_changes[i].late >= at - ahead
+          && enable_changes[i].late >= core_end) return 1'b1;
+      level = enable_changes[i].value;
+    end
+    return 1'b0;
   endfunction
 
+  // Reads in every cycle from first to last, by a sequencer that read 1 just before: 0 if one of them surely sees 0,
+  // 1 if no fall can reach them, else 2. The window reaches back to the read that armed or locked the sequencer.
+  function automatic int enable_span(realtime first, realtime last);
+    if (!enable_falls(last, last - first + 7.0 * clk_period, clk_period)) return 1;
+    for (realtime at = first; at < last + 0.5 * clk_period; at += clk_period) begin
+      if (enable_seen(at, 4.0 * clk_period, clk_period) == 0) return 0;
+    end
+    return 2;
+  endfunction
+
+  function automatic config_t pack_config(logic [31:0] values [CONFIGS]);
+    config_t packed_values;
+    for (int i = 0; i < config_total; i++) packed_values[32*i +: 32] = values[i];
+    return packed_values;
+  endfunction
+
+  function automatic config_t registers_now();
+    return pack_config(config_value);
+  endfunction
+
+  function automatic config_t case_registers(int id);
+    return pack_config(case_config[id]);
+  endfunction
+
+  // a copy takes the registers of the last rise of the enable
+  function automatic config_t config_at(realtime at);
+    config_t copied = registers_now();
+    foreach (enable_changes[i]) begin
+      if (enable_changes[i].early > at + clk_period) break;
+      if (enable_changes[i].value) copied = enable_changes[i].registers;
+    end
+    return copied;
+  endfunction
+
+  // sequencer model
+
+  function automatic void keep_branch(sequencer_state_t state, realtime since, config_t shadow);
+    branch_t branch;
+    bit copied = state == SEQ_ARMING || state == SEQ_RUNNING;
+    branch.state = state;
+    branch.since = copied ? since : 0.0;
+    branch.shadow = copied ? shadow : '0;
+    foreach (next_branches[i]) begin
+      if (next_branches[i].state == branch.state && next_branches[i].since == branch.since
+          && next_branches[i].shadow == branch.shadow) return;
+    end
+    next_branches.push_back(branch);
+  endfunction
+
+  function automatic void reset_branches();
+    next_branches.delete();
+    keep_branch(SEQ_NOPHASE, 0.0, '0);
+    branches = next_branches;
+  endfunction
+
+  // idle with a slot phase reads the enable in slot cycle 24 only
+  function automatic void idle_read(realtime at);
+    int seen = enable_seen(at, 4.0 * clk_period, clk_period);
+    if (seen != 0) keep_branch(SEQ_ARMING, at + clk_period, config_at(at));
+    if (seen != 1) keep_branch(SEQ_IDLE, 0.0, '0);
+  endfunction
+
+  // read of slot cycle 24 of the slot before, which decides this slot's crossing
+  function automatic crossing_class_t read_decision(realtime at, output config_t shadow);
+    int seen;
+    bit processed = 1'b0;
+    bit skipped = 1'b0;
+    shadow = '0;
+    if (core_reset_model) return CROSSING_NOT;
+    next_branches.delete();
+    foreach (branches[i]) begin
+      case (branches[i].state)
+        SEQ_RUNNING: begin
+          seen = enable_span(branches[i].since, at);
+          if (seen != 0) begin
+            if (processed && shadow != branches[i].shadow) begin
+              fail("bench: a crossing may be processed with either of two configurations");
+            end
+            processed = 1'b1;
+            shadow = branches[i].shadow;
+            keep_branch(SEQ_RUNNING, at + clk_period, branches[i].shadow);
+          end
+          if (seen != 1) begin
+            skipped = 1'b1;
+            keep_branch(SEQ_IDLE, 0.0, '0);
+          end
+        end
+
+        // armed with no pulse since, it stays armed while it reads 1 and reads here again once idle
+        SEQ_ARMING: begin
+          skipped = 1'b1;
+          seen = enable_span(branches[i].since, at);
+          if (seen != 0) keep_branch(SEQ_ARMING, at + clk_period, branches[i].shadow);
+          if (seen != 1) idle_read(at);
+        end
+        SEQ_IDLE: begin
+          skipped = 1'b1;
+          idle_read(at);
+        end
+        default: begin
+          skipped = 1'b1;
+          keep_branch(SEQ_NOPHASE, 0.0, '0);
+        end
+      endcase
+    end
+    branches = next_branches;
+    if (!processed) return CROSSING_NOT;
+    return skipped ? CROSSING_MAY : CROSSING_MUST;
+  endfunction
+
+  // A pulse in slot cycle 0 locks an arming sequencer, which runs if it still reads 1 in the cycle of the lock and
+  // else returns to idle with the phase. Without a phase the sequencer arms on the first 1 it reads, so only the
+  // level around the pulse counts.
   function automatic void pulse_decision(realtime at);
     int seen;
     if (core_reset_model) return;
-    case (sequencer)
-      SEQ_ARMING: sequencer = SEQ_RUNNING;
-      SEQ_ARMING_MAY: sequencer = SEQ_RUNNING_MAY;
-      SEQ_NOPHASE: begin
-        seen = enable_seen(at, 5.0 * clk_period, clk_period);
-        if (seen == 1) sequencer = SEQ_RUNNING;
-        if (seen == 2) sequencer = SEQ_RUNNING_MAY;
-      end
-      default: ;
-    endcase
+    next_branches.delete();
+    foreach (branches[i]) begin
+      case (branches[i].state)
+        SEQ_NOPHASE: begin
+          seen = enable_seen(at, 5.0 * clk_period, clk_period);
+          if (seen != 0) keep_branch(SEQ_RUNNING, at + 2.0 * clk_period, config_at(at));
+          if (seen != 1) keep_branch(SEQ_NOPHASE, 0.0, '0);
+          if (seen == 2 && enable_falls(at, 5.0 * clk_period, clk_period)) keep_branch(SEQ_IDLE, 0.0, '0);
+        end
+        SEQ_ARMING: begin
+          seen = enable_span(branches[i].since, at + clk_period);
+          if (seen != 0) keep_branch(SEQ_RUNNING, at + 2.0 * clk_period, branches[i].shadow);
+          if (seen != 1) keep_branch(SEQ_IDLE, 0.0, '0);
+        end
+        default: keep_branch(branches[i].state, branches[i].since, branches[i].shadow);
+      endcase
+    end
+    branches = next_branches;
   endfunction
 
   function automatic void extra_pulse_seen(realtime at);
+    int counted = 0;
     if (core_reset_model) return;
-    case (sequencer)
-      SEQ_RUNNING, SEQ_IDLE: expected[CNT_SEQ]++;
-      SEQ_NOPHASE: if (enable_seen(at, 5.0 * clk_period, clk_period) != 0) fail("bench: extra pulse while arming");
-      default: fail("bench: extra pulse while arming");
-    endcase
+    foreach (branches[i]) begin
+      case (branches[i].state)
+        SEQ_RUNNING, SEQ_IDLE: counted++;
+        SEQ_NOPHASE: if (enable_seen(at, 5.0 * clk_period, clk_period) != 0) fail("bench: extra pulse while arming");
+        default: fail("bench: extra pulse while arming");
+      endcase
+    end
+    if (counted > 0 && counted < branches.size()) fail("bench: an extra pulse may or may not be counted");
+    if (counted > 0) expected[CNT_SEQ]++;
+  endfunction
+
+  function automatic bit locked();
+    foreach (branches[i]) if (branches[i].state != SEQ_RUNNING) return 1'b0;
+    return branches.size() > 0;
+  endfunction
+
+  function automatic bit model_idle();
+    foreach (branches[i]) if (branches[i].state != SEQ_IDLE && branches[i].state != SEQ_NOPHASE) return 1'b0;
+    return pending.size() == 0 && burst_cycle == 0;
+  endfunction
+
+  // the same track words under the configuration that the sequencer copied
+  function automatic int crossing_under(int x, config_t shadow);
+    int variant = x;
+    if (x < 0) return x;
+    for (int i = 0; i < crossings_loaded; i++) begin
+      if (case_registers(source_case[variant]) == shadow) return variant;
+      variant = variant_next[variant];
+      if (variant == x) break;
+    end
+    fail($sformatf("bench: no output of %s crossing %0d under the configuration that the sequencer copied",
+                   case_name[source_case[x]], x - case_base[source_case[x]]));
+    return x;
   endfunction
 
   // traffic driver
@@ -620,7 +901,7 @@ module tiv_top_tb;
   function automatic plan_t idle_plan();
     plan_t idle;
     idle.source = -1;
-    idle.pulse = 1'b1;
+    idle.pulse = !hold_pulses;
     idle.extra_pulse = 0;
     idle.late_cycle = 0;
     idle.flood = 1'b0;
@@ -635,26 +916,32 @@ module tiv_top_tb;
 
   function automatic void begin_slot();
     pending_t entry;
+    config_t shadow = '0;
     slot_index++;
     slot_start_time = rise_time;
     slot_start_cycle = cycle;
-    slot_class = slot_index > 0 ? read_decision(slot_start_time - clk_period) : CROSSING_NOT;
+    slot_class = CROSSING_NOT;
+    if (slot_index > 0) slot_class = read_decision(slot_start_time - clk_period, shadow);
     plan = schedule.size() > 0 ? schedule.pop_front() : idle_plan();
     if (plan.pulse) pulse_decision(slot_start_time);
+    if (hold_after >= 0 && slot_index >= hold_after) begin
+      hold_pulses = 1'b1;
+      hold_after = -1;
+    end
     if (slot_class == CROSSING_NOT) return;
     if (link_mode != LINKS_COUNTED) fail("bench: a processed crossing meets a reset");
-    entry.source = plan.source;
+    entry.source = crossing_under(plan.source, shadow);
     entry.may = slot_class == CROSSING_MAY;
     entry.slot = slot_index;
     entry.start_cycle = slot_start_cycle;
-    entry.first_cycle = slot_start_cycle + (plan.source >= 0 ? crossing_first[plan.source] : 0);
+    entry.first_cycle = slot_start_cycle + (entry.source >= 0 ? crossing_first[entry.source] : 0);
     pending.push_back(entry);
     started_total[CNT_CROSSINGS]++;
-    if (plan.source >= 0) begin
-      started_total[CNT_ACCEPTED] += crossing_words[plan.source];
-      started_total[CNT_FOUND] += crossing_found[plan.source];
-      started_total[CNT_VETOED] += crossing_vetoed[plan.source];
-      started_total[CNT_SENT] += crossing_sent[plan.source];
+    if (entry.source >= 0) begin
+      started_total[CNT_ACCEPTED] += crossing_words[entry.source];
+      started_total[CNT_FOUND] += crossing_found[entry.source];
+      started_total[CNT_VETOED] += crossing_vetoed[entry.source];
+      started_total[CNT_SENT] += crossing_sent[entry.source];
     end
   endfunction
 
@@ -754,7 +1041,8 @@ module tiv_top_tb;
       void'(pending.pop_front());
     end
     if (pending.size() == 0) begin
-      fail($sformatf("output of a crossing that was not processed, first words %016h %016h", low, high));
+      if (!output_cut) fail($sformatf("output of a crossing that was not processed, first words %016h %016h", low,
+                                      high));
       current_valid = 1'b0;
       return;
     end
@@ -969,7 +1257,7 @@ module tiv_top_tb;
   function automatic void note_write(logic [11:0] addr, logic [31:0] data, realtime done);
     if (addr == ADDR_CTRL && data[0] != ctrl_enable) begin
       ctrl_enable = data[0];
-      enable_change(data[0], done, done);
+      enable_change(data[0], done, done, registers_now());
     end
     if (addr == ADDR_SNAP && data[0]) snap_accepted = done;
     if (addr >= ADDR_CONFIG && addr < ADDR_CONFIG + 4 * CONFIGS) begin
@@ -1192,6 +1480,48 @@ module tiv_top_tb;
     return first;
   endfunction
 
+  function automatic real random_between(real low, real high);
+    return low + (high - low) * real'($urandom_range(1000)) / 1000.0;
+  endfunction
+
+  task automatic write_config(input logic [31:0] values [CONFIGS], input string label);
+    for (int i = 0; i < config_total; i++) write_register(ADDR_CONFIG + 12'(4 * i), values[i], 1'b0, label);
+  endtask
+
+  // CTRL written with first and then at once with its inverse, the first write completing at the edge given
+  task automatic write_pair_at_edge(input bit first, input realtime rise, input string label);
+    logic [31:0] value;
+    bit error;
+    realtime done;
+    #(rise - 1.6 * PCLK_PERIOD - $realtime);
+    apb_transfer(1'b1, ADDR_CTRL, 32'(first), 1'b1, value, error, done);
+    if (done > rise + 0.01 || done < rise - 0.01) fail("bench: a timed write missed its edge");
+    check_write(label, ADDR_CTRL, 32'(first), 1'b0, value, error, done);
+    apb_transfer(1'b1, ADDR_CTRL, 32'(!first), 1'b0, value, error, done);
+    if (done > rise + 2.0 * PCLK_PERIOD + 0.01 || done < rise + 2.0 * PCLK_PERIOD - 0.01) begin
+      fail("bench: the second of two timed writes missed its edge");
+    end
+    check_write(label, ADDR_CTRL, 32'(!first), 1'b0, value, error, done);
+  endtask
+
+  // the first clean pclk edge after earliest in slot cycles low to high, where -1 is slot cycle 24 of the slot before
+  function automatic realtime edge_near(realtime earliest, int low, int high);
+    realtime soonest = $realtime + 2.5 * PCLK_PERIOD;
+    realtime rise = pclk_rise_after(earliest > soonest ? earliest : soonest);
+    longint slot;
+    int phase;
+    bit clean;
+    for (int i = 0; i < search_limit; i++) begin
+      slot_position(rise, slot, phase, clean);
+      if (clean && (phase >= low && phase <= high || phase - SLOT_CYCLES >= low && phase - SLOT_CYCLES <= high)) begin
+        return rise;
+      end
+      rise += PCLK_PERIOD;
+    end
+    fail($sformatf("bench: no pclk edge at slot cycles %0d to %0d", low, high));
+    return rise;
+  endfunction
+
   // engine control
 
   task automatic start_slots();
@@ -1200,20 +1530,24 @@ module tiv_top_tb;
   endtask
 
   task automatic wait_lock(input string label);
-    for (int i = 0; i < 200 && sequencer != SEQ_RUNNING; i++) @(negedge clk);
-    if (sequencer != SEQ_RUNNING) fail($sformatf("bench: %s, the sequencer model does not lock", label));
+    for (int i = 0; i < 200 && !locked(); i++) @(negedge clk);
+    if (!locked()) fail($sformatf("bench: %s, the sequencer model does not lock", label));
+  endtask
+
+  task automatic lock_engine(input string label);
+    wait_lock(label);
+    fork
+      begin
+        #(STATUS_LAG + PCLK_PERIOD);
+        if (ctrl_enable && locked()) idle_expect = 0;
+      end
+    join_none
   endtask
 
   task automatic enable_engine(input string label);
     idle_expect = 2;
     write_at_phase(ADDR_CTRL, 32'h1, 4, 16, -1, label);
-    wait_lock(label);
-    fork
-      begin
-        #(STATUS_LAG + PCLK_PERIOD);
-        if (ctrl_enable && sequencer == SEQ_RUNNING) idle_expect = 0;
-      end
-    join_none
+    lock_engine(label);
   endtask
 
   function automatic longint push_case(int id, int first, int count);
@@ -1250,8 +1584,8 @@ module tiv_top_tb;
     core_changes.push_back($realtime);
     core_reset_model = 1'b1;
     link_mode = LINKS_IGNORED;
-    sequencer = SEQ_NOPHASE;
-    enable_change(1'b0, $realtime, $realtime);
+    reset_branches();
+    enable_change(1'b0, $realtime, $realtime, registers_now());
     pending.delete();
     slot_class = CROSSING_NOT;
     foreach (expected[i]) expected[i] = 0;
@@ -1259,10 +1593,22 @@ module tiv_top_tb;
     sent_finished = 0;
     processed_since_reset = 0;
     idle_expect = 2;
+
+    // a crossing that is leaving, or starts to before the first clk edge of the reset, stops at that edge
+    output_cut = 1'b1;
+    fork
+      begin
+        @(posedge clk);
+        #(0.25 * clk_period);
+        burst_cycle = 0;
+        current_valid = 1'b0;
+        output_cut = 1'b0;
+      end
+    join_none
   endtask
 
-  // The reset ends at the second clk edge after the release, and the counters leave it one edge later. Every lane is
-  // set from the release up to the first counted cycle, so that words sampled in the last reset cycle must not be
+  // The reset ends at the second clk edge after the release, and the words of the next cycle are counted. Every lane
+  // is set from the release up to that first counted cycle, so that words sampled in the last reset cycle must not be
   // counted. A release within 2 % of a period of a clk edge leaves that cycle uncertain, so the links stay quiet
   // around it instead.
   task automatic core_reset_release(input real hold_cycles = 1.0);
@@ -1279,15 +1625,24 @@ module tiv_top_tb;
     rst_n = 1'b1;
     release_time = $realtime;
     end_time = clk_rise_after(release_time) + clk_period;
-    enable_change(ctrl_enable, release_time, end_time + 0.01);
+
+    // An APB reset that has just fallen clears CTRL.ENABLE and the configuration only at the next pclk edge, so the
+    // sequencer may still copy the old registers and arm before it reads 0.
+    if (!ctrl_enable && apb_enable_late > release_time) begin
+      enable_change(1'b1, release_time, end_time + 0.01, config_before_reset);
+      enable_change(1'b0, release_time, apb_enable_late > end_time ? apb_enable_late : end_time + 0.01,
+                    config_before_reset);
+    end
+    else enable_change(ctrl_enable, release_time, end_time + 0.01, registers_now());
     #(end_time - $realtime);
     core_changes.push_back(end_time);
+    core_end = end_time;
     core_reset_model = 1'b0;
     foreach (snapshot_value[i]) snapshot_value[i] = 0;
 
-    // the last reset cycle of the counters, then their first counted cycle
+    // the first counted cycle
     if (clean) begin
-      #(1.25 * clk_period);
+      #(0.25 * clk_period);
       link_mode = LINKS_COUNTED;
       #(clk_period);
       links_full = 1'b0;
@@ -1301,7 +1656,11 @@ module tiv_top_tb;
   function automatic void apb_reset_assert();
     presetn = 1'b0;
     apb_changes.push_back($realtime);
-    if (ctrl_enable) enable_change(1'b0, $realtime, pclk_rise_after($realtime) + 0.1);
+    config_before_reset = registers_now();
+    if (ctrl_enable) begin
+      apb_enable_late = pclk_rise_after($realtime) + 0.1;
+      enable_change(1'b0, $realtime, apb_enable_late, config_before_reset);
+    end
     ctrl_enable = 1'b0;
     foreach (config_value[i]) config_value[i] = CONFIG_RESET[i];
     idle_expect = 2;
@@ -1322,7 +1681,8 @@ module tiv_top_tb;
     foreach (config_value[i]) config_value[i] = CONFIG_RESET[i];
     core_changes.push_back(0.0);
     apb_changes.push_back(0.0);
-    enable_change(1'b0, 0.0, 0.0);
+    enable_change(1'b0, 0.0, 0.0, registers_now());
+    reset_branches();
     #(8.0);
     check_outputs = 1'b1;
     #(28.0);
@@ -1532,6 +1892,29 @@ module tiv_top_tb;
     end
   endtask
 
+  // every lane valid only in the cycle sampled at the given clk edge after the release of rst_n, edge 2 being the end
+  // of the core reset, with the engine disabled
+  task automatic words_after_release(input int sampled);
+    string label = $sformatf("reset_core words sampled at clk edge %0d after the release", sampled);
+    @(posedge clk);
+    #(random_between(0.1, 0.9) * clk_period);
+    core_reset_assert();
+    fork
+      core_reset_release(3.0);
+      begin
+        @(posedge rst_n);
+        repeat (sampled - 1) @(posedge clk);
+        @(negedge clk);
+        trk_valid = '1;
+        @(negedge clk);
+        trk_valid = '0;
+      end
+    join
+    expected[CNT_DROPPED] = sampled > 2 ? LANES_TOTAL : 0;
+    #(STATUS_LAG + PCLK_PERIOD);
+    check_counters(label);
+  endtask
+
   task automatic run_reset_core();
     int id;
     longint kept [COUNTERS];
@@ -1550,6 +1933,7 @@ module tiv_top_tb;
     watchdog_cycles = 6000;
     load_case("traffic", id);
     require_reset_config(id);
+    for (int sampled = 2; sampled <= 4; sampled++) words_after_release(sampled);
     start_slots();
     enable_engine("reset_core enable");
     for (int x = 0; x < case_count[id]; x++) begin
@@ -1970,6 +2354,16 @@ module tiv_top_tb;
       round++;
     end
     if (round >= round_limit) fail($sformatf("enable_phases: slot cycles %b and %b not all reached", cleared, set));
+
+    // ENABLE cleared for two pclk cycles between two reads of slot cycle 24, which ends the run all the same
+    wait ($realtime >= earliest);
+    for (int toggle = 0; toggle < 5; toggle++) begin
+      wait_lock("enable_phases before a short clear");
+      rise = edge_near(slot_time(slot_index + 2 + $urandom_range(2)), -2, 2);
+      write_pair_at_edge(1'b0, rise, "ENABLE cleared and set back to back");
+    end
+    wait_lock("enable_phases after the short clears");
+    $display("enable_phases: ENABLE cleared for two pclk cycles between two reads 5 times");
     feeding = 1'b0;
     wait ($realtime >= earliest);
     disable_soon("enable_phases disable");
@@ -2073,6 +2467,223 @@ module tiv_top_tb;
     $display("sequence: flood counted, then counters and snapshot cleared by a core reset");
   endtask
 
+  // configuration after resets and short ENABLE pulses
+
+  // the same crossings under CONFIG_VETO_ALL, which vetoes every seed, and under CONFIG_VETO_NONE and the reset
+  // values, which veto none
+  task automatic isolated_cases(input int count, output int stale, output int fresh, output int reset_values);
+    build_case("isolated under CONFIG_VETO_ALL", CONFIG_VETO_ALL, count, -1, stale);
+    build_case("isolated under CONFIG_VETO_NONE", CONFIG_VETO_NONE, count, stale, fresh);
+    build_case("isolated under the reset values", CONFIG_RESET, count, stale, reset_values);
+    for (int x = 0; x < count; x++) begin
+      int vetoed = case_base[stale] + x;
+      if (crossing_found[vetoed] != 2 * SECTORS || crossing_vetoed[vetoed] != crossing_found[vetoed]
+          || crossing_sent[case_base[fresh] + x] != OUTPUT_WORDS || crossing_vetoed[case_base[fresh] + x] != 0
+          || crossing_sent[case_base[reset_values] + x] != OUTPUT_WORDS
+          || crossing_vetoed[case_base[reset_values] + x] != 0) begin
+        fail("bench: the isolated crossings do not tell the configurations apart");
+      end
+    end
+  endtask
+
+  // ENABLE cleared in the last slot pushed or a little later, so that one more crossing without words may follow
+  task automatic disable_from_slot(input longint first_slot, input string label);
+    realtime rise;
+    wait (slot_index >= first_slot - 2);
+    rise = edge_near(slot_time(first_slot), 4, 16);
+    idle_expect = 2;
+    write_at_edge(ADDR_CTRL, 32'h0, rise, label);
+  endtask
+
+  task automatic finish_round(input int id, input int first, input int count, input longint last_slot,
+                              input string label);
+    disable_from_slot(last_slot, label);
+    wait_idle(label);
+    check_counters(label);
+    if (all_ok(id, first, count)) begin
+      $display("%s: %0d crossings after ENABLE was set again, each with the registers of that time", label, count);
+    end
+    else fail($sformatf("%s: a crossing after ENABLE was set again is wrong or missing", label));
+  endtask
+
+  // pulses return one to max_slots slots from now, and the crossings follow the locking pulse
+  task automatic resume_pulses(input int fresh, input int first, input int count, input int max_slots,
+                               input string label);
+    longint resume_slot = slot_index + 1 + $urandom_range(max_slots - 1);
+    longint last_slot;
+    wait (slot_index >= resume_slot);
+    hold_pulses = 1'b0;
+    schedule.push_back(idle_plan());
+    last_slot = push_case(fresh, first, count);
+    lock_engine(label);
+    finish_round(fresh, first, count, last_slot, label);
+  endtask
+
+  // ENABLE set on CONFIG_VETO_ALL with no pulse to lock the sequencer, then an APB reset, CONFIG_VETO_NONE and
+  // ENABLE again
+  task automatic armed_round(input int fresh, input int first, input int count, input string label);
+    logic [31:0] value;
+    if (!model_idle()) fail($sformatf("bench: %s does not start idle", label));
+    hold_pulses = 1'b1;
+    write_config(CONFIG_VETO_ALL, label);
+    write_register(ADDR_CTRL, 32'h1, 1'b0, label);
+    idle_expect = 2;
+    #(2.0 * SLOT_CYCLES * clk_period + STATUS_LAG + PCLK_PERIOD);
+    idle_expect = 0;
+    check_status({label, ", armed"}, value);
+
+    @(posedge pclk);
+    #(random_between(0.5, 9.5));
+    apb_reset_assert();
+    #(random_between(1.0, 4.0) * PCLK_PERIOD);
+    apb_reset_release();
+    write_config(CONFIG_VETO_NONE, label);
+    if (!model_idle()) fail($sformatf("bench: %s, the model is not idle after the APB reset", label));
+    idle_expect = 1;
+    check_status({label, ", after the APB reset"}, value);
+    #(random_between(0.0, 3.0) * PCLK_PERIOD);
+    write_register(ADDR_CTRL, 32'h1, 1'b0, label);
+    resume_pulses(fresh, first, count, 4, label);
+  endtask
+
+  task automatic run_reset_armed();
+    int stale;
+    int fresh;
+    int reset_values;
+    watchdog_cycles = 8000;
+    isolated_cases(9, stale, fresh, reset_values);
+    start_slots();
+    armed_round(fresh, 0, 3, "reset_armed without a slot phase");
+    armed_round(fresh, 3, 3, "reset_armed with a slot phase");
+    armed_round(fresh, 6, 3, "reset_armed again");
+  endtask
+
+  // ENABLE high for two pclk cycles on CONFIG_VETO_ALL, seen by one read of slot cycle 24, then no pulse while
+  // software waits for STATUS.IDLE, writes CONFIG_VETO_NONE and sets ENABLE
+  task automatic enable_pulse_round(input int fresh, input int first, input int count, input string label);
+    logic [31:0] value;
+    realtime rise;
+    longint slot;
+    int phase;
+    bit clean;
+    if (!model_idle() || locked()) fail($sformatf("bench: %s does not start idle", label));
+    write_config(CONFIG_VETO_ALL, label);
+
+    // the 0 completes from one cycle before the read of slot cycle 24 to four cycles after it
+    rise = edge_near(slot_time(slot_index + 3), -2, 2);
+    slot_position(rise, slot, phase, clean);
+    hold_after = phase < SLOT_CYCLES / 2 ? slot - 1 : slot;
+    idle_expect = 2;
+    write_pair_at_edge(1'b1, rise - 2.0 * PCLK_PERIOD, label);
+
+    wait_idle(label);
+    write_config(CONFIG_VETO_NONE, label);
+    if (!model_idle()) fail($sformatf("bench: %s, the model is not idle after the ENABLE pulse", label));
+    idle_expect = 1;
+    check_status({label, ", idle after the ENABLE pulse"}, value);
+    write_register(ADDR_CTRL, 32'h1, 1'b0, label);
+    resume_pulses(fresh, first, count, 3, label);
+  endtask
+
+  task automatic run_enable_pulse();
+    int stale;
+    int fresh;
+    int reset_values;
+    watchdog_cycles = 8000;
+    isolated_cases(9, stale, fresh, reset_values);
+    start_slots();
+    enable_engine("enable_pulse slot phase");
+    disable_soon("enable_pulse slot phase");
+    wait_idle("enable_pulse slot phase");
+    for (int round = 0; round < 3; round++) begin
+      enable_pulse_round(fresh, 3 * round, 3, $sformatf("enable_pulse round %0d", round));
+    end
+  endtask
+
+  // the first slot start whose pulse follows a pclk edge by low to high ns
+  function automatic realtime pulse_after_edge(real low, real high);
+    for (longint slot = slot_index + 2; slot < slot_index + 2 + round_limit; slot++) begin
+      realtime rise = pclk_rise_after(slot_time(slot) - high);
+      if (rise <= slot_time(slot) - low) return slot_time(slot);
+    end
+    return -1.0;
+  endfunction
+
+  // CONFIG_VETO_ALL enabled and in use, then rst_n and presetn fall together a little after a pclk edge, rst_n
+  // rises before the next one, and the first transfer after the APB reset sets ENABLE. With RESET_GAP the pulses
+  // stop from the resets until one to three slots after that transfer. With RESET_EARLY a pulse comes a few cycles
+  // after the core reset ends and before CTRL.ENABLE clears, so that the sequencer runs on the old registers until
+  // it reads the 0.
+  task automatic both_resets_round(input int stale, input int fresh, input int first, input reset_timing_t timing,
+                                   input string label);
+    realtime fall;
+    realtime pulse_time;
+    real earliest;
+    real latest;
+    real hold;
+    real apb_delay = random_between(0.0, 3.0) * PCLK_PERIOD;
+    longint last_slot;
+    write_config(CONFIG_VETO_ALL, label);
+    enable_engine(label);
+    last_slot = push_case(stale, first, 2);
+    wait (slot_index >= last_slot + 3);
+    if (!all_ok(stale, first, 2)) fail($sformatf("%s: a crossing before the resets is wrong or missing", label));
+
+    hold_pulses = timing == RESET_GAP;
+    if (timing == RESET_EARLY) begin
+      pulse_time = pulse_after_edge(7.3, 9.0);
+      if (pulse_time < 0.0) pulse_time = pulse_after_edge(5.8, 9.0);
+      if (pulse_time < 0.0) fail("bench: no pulse at the distance wanted from a pclk edge");
+      fall = pclk_rise_after(pulse_time - 9.0);
+      earliest = pulse_time - fall - 8.5 * clk_period;
+      latest = pulse_time - fall - 5.5 * clk_period;
+      fall += random_between(earliest > 0.3 ? earliest : 0.3, latest < 2.0 ? latest : 2.0);
+      hold = (pulse_time - fall) / clk_period - 3.5;
+      apb_delay = random_between(0.0, 0.4) * PCLK_PERIOD;
+    end
+    else begin
+      repeat ($urandom_range(SLOT_CYCLES - 1)) @(posedge clk);
+      fall = pclk_rise_after($realtime) + random_between(0.3, 2.0);
+      hold = random_between(2.0, 5.0);
+    end
+    #(fall - $realtime);
+    apb_reset_assert();
+    core_reset_assert();
+    $display("%s: both resets fall in slot %0d cycle %0d, rst_n low for %0.2f cycles", label, slot_index, slot_cycle,
+             hold);
+    fork
+      core_reset_release(hold);
+      begin
+        #(hold * clk_period + apb_delay);
+        apb_reset_release();
+      end
+      write_register(ADDR_CTRL, 32'h1, 1'b0, {label, ", first transfer"});
+    join
+    if (timing == RESET_GAP) resume_pulses(fresh, first, 3, 3, label);
+
+    // Pulses went on, so the lock may come at the next pulse or one slot later, and the crossing after it may or may
+    // not be processed. Crossings with words follow at once, which tells such a crossing from its neighbours.
+    else begin
+      last_slot = push_case(fresh, first, 5);
+      lock_engine(label);
+      finish_round(fresh, first + 2, 3, last_slot, label);
+    end
+    check_configuration(label);
+  endtask
+
+  task automatic run_reset_both();
+    int stale;
+    int fresh;
+    int reset_values;
+    reset_timing_t timings [4] = '{RESET_GAP, RESET_EARLY, RESET_STEADY, RESET_EARLY};
+    watchdog_cycles = 12000;
+    isolated_cases(20, stale, fresh, reset_values);
+    start_slots();
+    foreach (timings[round]) begin
+      both_resets_round(stale, reset_values, 5 * round, timings[round], $sformatf("reset_both round %0d", round));
+    end
+  endtask
+
   initial begin : main
     wait (clk_period > 0.0);
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
@@ -2088,6 +2699,9 @@ module tiv_top_tb;
       "enable_phases": run_enable_phases();
       "sequence": run_sequence();
       "sectors": run_sectors();
+      "reset_armed": run_reset_armed();
+      "enable_pulse": run_enable_pulse();
+      "reset_both": run_reset_both();
       default: fail($sformatf("unknown run '+test=%s'", test_name));
     endcase
     finish_run();
