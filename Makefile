@@ -329,7 +329,7 @@ top-ci: $(TOP_BUILD)/synth.v
 # continuous integration
 
 CI_LOGS := build/ci
-CI_STEPS := model bench-tile bench-top flow-tile flow-top
+CI_STEPS := model rtl-checks bench-tile bench-top flow-tile flow-top
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -342,6 +342,9 @@ ci:
 # each step leaves its log and a status line for the summary
 ci-model:
 	python3 tests/test_model.py > $(CI_LOGS)/model.log 2>&1; echo $$? > $(CI_LOGS)/model.status
+
+ci-rtl-checks:
+	( $(MAKE) reset-xsim && $(MAKE) snapshot-read-sim ) > $(CI_LOGS)/rtl-checks.log 2>&1; echo $$? > $(CI_LOGS)/rtl-checks.status
 
 ci-bench-tile:
 	signoff run signoff/tiv_tile.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/tiv_tile.ci \
@@ -370,7 +373,7 @@ DB ?= $(call LATEST_DB,build/tiv_tile)
 TOP_DB ?= $(call LATEST_DB,$(TOP_BUILD))
 RTL_ROOT ?= .
 
-.PHONY: scan-sim top-scan-sim reset-xsim check-slvt top-check-slvt corridor-loading flat-timing
+.PHONY: scan-sim top-scan-sim reset-xsim snapshot-read-sim check-slvt top-check-slvt corridor-loading flat-timing
 
 scan-sim:
 	scripts/scan_shift_sim.sh tiv_tile $(TILE_NETLIST) $(TILE_CHAIN_LISTS) $(OWN_BUILD)/scan_tile
@@ -383,6 +386,10 @@ top-scan-sim:
 
 reset-xsim:
 	scripts/reset_xsim.sh $(RTL_ROOT)
+
+# every counter read that APB accepts must find the snapshot stable for the crossing's 10 ns bound
+snapshot-read-sim:
+	RTL_DIR=$(RTL_ROOT)/rtl scripts/snapshot_read_sim.sh
 
 check-slvt:
 	DB=$(DB) openroad -exit -no_init -threads 1 scripts/check_slvt.tcl
@@ -439,7 +446,7 @@ clock-skew:
 # and the top's sign-off beside its own checks. Each step leaves a log and a status line, and a
 # step whose inputs failed still runs, so that it fails in its turn and is listed.
 SIGNOFF_LOGS := build/signoff/make
-TILE_SIGNOFF_STEPS := tile-signoff scan-sim reset-xsim check-slvt check-floorplan corridor-loading
+TILE_SIGNOFF_STEPS := tile-signoff scan-sim reset-xsim snapshot-read-sim check-slvt check-floorplan corridor-loading
 TOP_SIGNOFF_STEPS := top-signoff top-scan-sim top-check-slvt top-check-floorplan flat-timing check-monitor-fit clock-skew view-accuracy \
 	top-view-accuracy
 SIGNOFF_STEPS := tile-flow $(TILE_SIGNOFF_STEPS) top-flow bump-sources $(TOP_SIGNOFF_STEPS)
@@ -470,7 +477,7 @@ so-tile-flow:
 so-tile-signoff: so-tile-flow
 	$(call STEP_RUN,tile-signoff,signoff run signoff/tiv_tile.toml -j $(THREADS) --out build/signoff/tiv_tile.full)
 
-$(addprefix so-,scan-sim reset-xsim check-slvt check-floorplan corridor-loading): so-tile-flow
+$(addprefix so-,scan-sim reset-xsim snapshot-read-sim check-slvt check-floorplan corridor-loading): so-tile-flow
 	$(call STEP_RUN,$(@:so-%=%),$(MAKE) $(@:so-%=%) $(OWN_DBS))
 
 so-top-flow: so-tile-flow

@@ -71,8 +71,8 @@ reason = "no register of the map is wider than 18 bits, so the upper bits of the
 # clock-domain crossings between clk and pclk, and the asynchronous resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.ctrl_enable", "u_sequencer.idle", "u_snapshot.acknowledge", "u_snapshot.request"]
-reason = "CTRL.ENABLE into clk, STATUS.IDLE into pclk, and the request and acknowledge of the snapshot handshake, each through a two-stage synchronizer"
+from = ["u_apb_regs.ctrl_enable", "u_sequencer.idle", "u_snapshot.acknowledge", "u_snapshot.request", "u_snapshot.cleared"]
+reason = "CTRL.ENABLE into clk, STATUS.IDLE into pclk, the request and acknowledge of the snapshot handshake, and the mark that the core reset sets on the snapshot into pclk, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -94,12 +94,12 @@ reason = "the registered core reset reaches pclk only through a two-stage synchr
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.seed_pt_min", "u_apb_regs.r_sig2", "u_apb_regs.r_iso2", "u_apb_regs.dz", "u_apb_regs.veto_a", "u_apb_regs.veto_b", "u_apb_regs.pick_phi"]
-reason = "the configuration registers are held while CTRL.ENABLE is 1, and the shadow loads them only on the synchronized enable"
+reason = "the configuration registers are held while CTRL.ENABLE is 1, and the shadow loads them only on the synchronized enable; the APB reset changes them at the edge that clears the enable, and a sequencer that then reads the enable at 0 returns to idle and loads the shadow again before any crossing is processed"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_snapshot.snapshot"]
-reason = "the snapshot is held from the request until its acknowledge, and APB reads it only after the synchronized acknowledge"
+reason = "the snapshot changes only between the request and its acknowledge, a handshake that the core reset does not touch, and APB reads it only after the synchronized acknowledge; the core reset reaches the read data only through the synchronized mark, which makes counter reads return 0"
 
 # own checks, each seen to fail on a planted input
 
@@ -157,6 +157,13 @@ build = '''sh -c "printf '%s\n' 'read_db build/tiv_top/final.odb' 'foreach inst 
 command = "make top-scan-sim TOP_SCAN_DB=build/tiv_top/final.odb"
 says = "FAIL  chain"
 needs = ["build/tiv_top/final.odb"]
+
+# snapshot reads: the core reset clears the snapshot registers again
+[[fault]]
+name = "snapshot_read_core_reset"
+build = '''sed -i -e 's/[.]force_enable (1.b0)/.force_enable (~rst_n)/' -e 's/<= count\[counter\]\(.*\);/<= rst_n ? count[counter]\1 : 0;/' rtl/tiv_snapshot.sv'''
+command = "make snapshot-read-sim"
+says = "FAIL  unstable counter read"
 
 # reset states: the output register of cand_valid without its reset
 [[fault]]
