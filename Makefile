@@ -218,8 +218,13 @@ $(TOP_BUILD)/placed.odb: $(call src,$(TOP_BUILD)/stitch.odb flow/scripts/top_pla
 $(TOP_BUILD)/register_tree.odb: $(call src,$(TOP_BUILD)/placed.odb flow/scripts/top_register_tree.tcl $(TOP_SETTINGS))
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/register_tree.log flow/scripts/top_register_tree.tcl
 
-$(TOP_BUILD)/cts.odb: $(call src,$(TOP_BUILD)/register_tree.odb flow/scripts/top_cts.tcl flow/scripts/tile_clock_tree.tcl $(TOP_VIEWS)/tiv_tile_ff.lib $(TOP_REPORTS) $(TOP_SETTINGS))
+# The hold repair's shift pass leaves its session with the shift constraints'
+# exceptions and don't-care values on the clock gates' enables, which no command
+# takes off, so the constraints of the written database are checked in a session
+# of their own.
+$(TOP_BUILD)/cts.odb: $(call src,$(TOP_BUILD)/register_tree.odb flow/scripts/top_cts.tcl flow/scripts/top_check_constraints.tcl flow/scripts/tile_clock_tree.tcl $(TOP_VIEWS)/tiv_tile_ff.lib $(TOP_REPORTS) $(TOP_SETTINGS))
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/cts.log flow/scripts/top_cts.tcl
+	CHECK_STAGE=cts $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/cts_constraints.log flow/scripts/top_check_constraints.tcl
 
 # global route only: detailed routing waits for a global route without overflow
 $(TOP_BUILD)/global_route.odb: $(call src,$(TOP_BUILD)/cts.odb flow/scripts/top_global_route.tcl $(TOP_REPORTS) $(TOP_SETTINGS))

@@ -90,7 +90,6 @@ check_placement -verbose
 global_connect
 check_supplies 1
 estimate_parasitics -placement
-check_constraints
 tile_clock_report cts
 stage_report cts
 

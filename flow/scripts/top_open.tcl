@@ -53,11 +53,14 @@ proc repair_hold {} {
   # at 1, and the timer then passes only the falling edge through the gate, so
   # the gates' enables are left free, which only adds paths. No command takes
   # a logic value off again, and in operation they are not constant anyway.
+  # The operation constraints do not set test_mode, so its value from shift is
+  # taken off before they are read again.
   read_constraints $shift_sdc_file
   unset_path_exceptions -from $scan_inputs
   suppress_message STA 1521
   set_logic_dc [get_pins -of_objects [get_cells -hierarchical -filter is_clock_gate *] -filter "direction == input && is_clock == 0"]
   repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+  unset_case_analysis [get_ports {test_mode scan_en}]
   read_constraints $sdc_file
   set_dont_use $hold_delay_cells
   gather_hold_buffers
