@@ -281,3 +281,38 @@ Each change below was made at the cause that a layout run showed. The cases were
      - serious
      - The round stops if a net of two pins or more has no wire after its detailed route (commit b1f24ea). It also connects one pin of each such net again once the incremental global route has started, but that left the net unrouted in a test; routing it is open.
      - Sign-off's parasitics check on r19's final views names the net; a routing session on a copy of run C's database marked it and left it without wire (record r19)
+   * - K17
+     - The hold repair's shift pass read the shift constraints inside the stage's session, and the operation constraints read after it never set ``test_mode`` back, so the rest of the tree and global route stages timed with the reset synchronizers bypassed, and the gates' enables kept don't-care values, under which the tree stage's constraint check found 65 unconstrained endpoints (record r20).
+     - moderate
+     - The pass takes the case analysis of ``test_mode`` and ``scan_en`` off before the operation constraints are read again, and the tree stage's constraints are checked on its written database in a session of their own (commit 771f905).
+     - The tree stage of r20: its own check passes with 132 endpoints, all reached only from the scan inputs (record r20)
+
+Defects found at the ports after layout
+---------------------------------------
+
+The three defects below were shown at the ports of ``tiv_top`` on the RTL of commit 61a769c with inputs that the chapter on ports and registers allows, and were mended at commit cd01b88. Each test fails on the RTL before the mend and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The sequencer left arming only on a pulse and did not read the enable there, and a running sequencer read it only in slot cycle 24. An ``ENABLE`` cleared while it armed (by software, or by the APB reset, which also left ``CTRL.ENABLE`` and the configuration at their old values until its first ``pclk`` edge), or cleared and set again between two slot cycles 24, went unseen, so every crossing after ``ENABLE`` was set again used the configuration copied before.
+     - serious
+     - An arming sequencer reads the enable in every cycle and returns to idle at 0. A running one processes the next crossing only if the enable has read 1 in every cycle since the previous decision, so any 0 of ``ENABLE`` makes the shadow load again before the next crossing.
+     - ``test=reset_armed``, ``test=enable_pulse``, ``test=reset_both``, ``test=enable_phases``
+   * - D2
+     - The status counters leave the core reset one edge after the domain, with their registered copy of it, and a register that masked what it took for the last reset cycle hid the first cycle after the reset, so up to 32 valid bits of that cycle were neither accepted nor dropped.
+     - moderate
+     - The mask is removed. The counters' own reset clears the bits of the last reset cycle, which the link registers pass on in the first cycle after it. The other blocks on the registered reset show no effect at the ports.
+     - ``test=reset_core`` (the bits of one cycle at the second, third and fourth edge after a release: 0, 32 and 32 words), and every core reset release of the bench, which counts the links from the first cycle after the reset
+   * - D3
+     - The core reset cleared the snapshot two ``clk`` edges after ``rst_n`` fell, while ``pclk`` refused counter reads only two to three of its own edges later, so a counter read could load a torn value with ``apb_pslverr`` 0.
+     - serious
+     - The snapshot and its handshake take no core reset, so the snapshot changes only inside the handshake. The core reset sets a mark that reaches ``pclk`` through a synchronizer, and counter reads return 0 under it until a copy taken wholly after the reset completes.
+     - ``make snapshot-read-sim`` (23 unstable reads on the RTL before the mend, none after), and its ``[[fault]]`` entry

@@ -396,3 +396,23 @@ Each row is a run that decided something. Setup and hold are the worst slack at 
      - 0
      - 0 router markers; one net without wire
      -
+   * - r20
+     - 771f905, tile rebuilt on a new machine
+     - tile, two seeds
+     - routed, whole sign-off run
+     - +14.4 ps
+     - 0
+     - +8.3 ps (FF)
+     - 0
+     - 0
+     - 4,143.4 um2
+   * - r20
+     - 771f905, the mended RTL of cd01b88
+     - top
+     - global route, repaired
+     - -15.6 ps
+     - -102.0 ps
+     - -13.7 ps (FF), -5.1 ps (SS)
+     - 0
+     -
+     - 3,943.3 um2 of logic

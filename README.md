@@ -4,11 +4,11 @@ Sotol-TIV finds isolated tau candidates among the tracks of each bunch crossing 
 
 ![Floorplan of the routed top](doc/images/tiv_top.png)
 
-The routed top of record r19 as built, 476.71 x 409.86 um, after its ECO: the sixteen tiles (blue) in three bands, the top's logic cells (orange) in the channels, the south strip and the east strip, and the keep-out (red outline), which holds no cell. Drawn by `make top-picture` (`flow/scripts/top_picture.py`) from `build/tiv_top/final.gds` of r19's run C, with the flow of commit 31f8d7d and the final stage of commit defeeb0.
+The routed top of record r19 as built, 476.71 x 409.86 um, after its ECO: the sixteen tiles (blue) in three bands, the top's logic cells (orange) in the channels, the south strip and the east strip, and the keep-out (red outline), which holds no cell. Drawn by `make top-picture` (`flow/scripts/top_picture.py`) from `build/tiv_top/final.gds` of r19's run C, with the flow of commit 31f8d7d and the final stage of commit defeeb0, on the RTL of commit 61a769c before the mend of commit cd01b88.
 
 ## Targets
 
-Figures come from the runs named in the last column, recorded in `runs/`. The tile figures are from its recorded sign-off run (record r04, repeated exactly in r09 and r10) and its corridor-loading check (r08). The top's timing rows are from sign-off's timing check and flat timing of r19's final views (r18's route, the ECO of commit 31f8d7d and the final stage of commit defeeb0, record r19), which were not made by a clean `make signoff`; its other rows are from its last sign-off run and flat timing in `make signoff` from a clean checkout of commit 6677cc9 (record r11), where the tile was rebuilt to the same GDS and signed off again.
+Figures come from the runs named in the last column, recorded in `runs/`. The tile figures are from its recorded sign-off run (record r04, repeated exactly in r09 and r10) and its corridor-loading check (r08). The top's timing rows are from sign-off's timing check and flat timing of r19's final views (the RTL of commit 61a769c, r18's route, the ECO of commit 31f8d7d and the final stage of commit defeeb0, record r19), which were not made by a clean `make signoff`; its other rows are from its last sign-off run and flat timing in `make signoff` from a clean checkout of commit 6677cc9 (record r11), where the tile was rebuilt to the same GDS and signed off again.
 
 | Target | Requirement | Tile | Top | Run |
 |---|---|---|---|---|
@@ -29,12 +29,15 @@ Figures come from the runs named in the last column, recorded in `runs/`. The ti
 
 ## Status
 
-RTL freeze was declared at commit 3b02361. Since then the RTL has changed where reports called for it: the link registers and band copies of the configuration (flat timing of r11, record r13), the gating of the tiles' scan outputs (the tile's gate-level simulation, r13), and the status counters' valid bits, which now come from the link registers (a routed port path of r13, record r14). The top's figures in the targets table are still those of its last sign-off, `make signoff` on a clean checkout of commit 6677cc9 (record r11). The top of the current RTL has been routed in detail in a working folder (records r14 and r15) and is not signed off. Record r17 placed the top again for routability and calibrated the estimates ahead of detailed routing against r15's extraction. Run r18 took the calibrated flow to global route (setup -17.7 ps and hold -8.5 ps at FF with estimated wires, no overflow) and then through detailed routing with 0 violations in 13,240 s on 12 threads; sign-off's timing check on that routed top before its ECO, with the tile's views now carrying early twins of their clock-to-output arcs, reads setup -64.6 ps at SS on 288 endpoints inside the ranking block, hold -28.4 ps at FF and -24.8 ps at SS, and 180 pins over their slew limits at SS (record r18, commit 26f51ce). Its ECO round then routed to 0 violations (record r19, run C, flow of commit 31f8d7d): sign-off's timing check on its final views reads setup -45.8 ps at SS on 168 endpoints, all inside the ranking block, hold met at FF and -2.0 ps at SS on one link port, 80 pins over their slew limits at SS, and one clock net without wire (sector 14's clock trim net), which the round's own check now catches.
+RTL freeze was declared at commit 3b02361. Since then the RTL has changed where reports called for it: the link registers and band copies of the configuration (flat timing of r11, record r13), the gating of the tiles' scan outputs (the tile's gate-level simulation, r13), the status counters' valid bits, which now come from the link registers (a routed port path of r13, record r14), and, at commit cd01b88, three defects at the top's ports (design review items D1 to D3): a configuration written after an `ENABLE` that the sequencer missed while it armed or between two slot cycles 24, the word counts of the first cycle after a core reset, and a counter read torn at the start of a core reset. The mended top has been laid out again only up to global route (record r20, commit 771f905: setup -15.6 ps on 31 endpoints, hold -13.7 ps at FF with estimated wires, no overflow); it is not routed in detail or signed off, and every top figure below that names r18 or r19 is of the layout of the RTL of commit 61a769c, before the mend. The top's other rows in the targets table are those of its last sign-off, `make signoff` on a clean checkout of commit 6677cc9 (record r11). The top of the RTL before the mend has been routed in detail in working folders (records r14, r15, r18 and r19) and is not signed off. Record r17 placed the top again for routability and calibrated the estimates ahead of detailed routing against r15's extraction. Run r18 took the calibrated flow to global route (setup -17.7 ps and hold -8.5 ps at FF with estimated wires, no overflow) and then through detailed routing with 0 violations in 13,240 s on 12 threads; sign-off's timing check on that routed top before its ECO, with the tile's views now carrying early twins of their clock-to-output arcs, reads setup -64.6 ps at SS on 288 endpoints inside the ranking block, hold -28.4 ps at FF and -24.8 ps at SS, and 180 pins over their slew limits at SS (record r18, commit 26f51ce). Its ECO round then routed to 0 violations (record r19, run C, flow of commit 31f8d7d): sign-off's timing check on its final views reads setup -45.8 ps at SS on 168 endpoints, all inside the ranking block, hold met at FF and -2.0 ps at SS on one link port, 80 pins over their slew limits at SS, and one clock net without wire (sector 14's clock trim net), which the round's own check now catches.
 
 Closed:
 - The tile is signed off on the current RTL: `signoff run signoff/tiv_tile.toml --record` ended with SIGNOFF PASS tiv_tile, 28 passed (setup +14.4 ps, hold +8.3 ps at FF, drc and LVS pass), at commit e3a30fe on the tile rebuilt from synthesis, again at commit 80e0d18 on the tile rebuilt with the shared procedures to the same GDS (record r15), and again at commit 1faaea2 with its views rewritten to carry early twins of the clock-to-output arcs, with the same figures; they are in `runs/signoff.csv`. Its `rebuilt` check holds the committed hand-off views under `handoff/tiv_tile` equal to the ones just built.
 - Links and configuration (r13): every link word and valid bit is registered once in the top, and the configuration once for each band. The latency is 46 cycles.
-- The status counters count the valid bits from the link registers, with their own window register and a register that masks the first cycle after a reset, so no port path crosses the die to them. The counts equal the previous design's in every cycle (an induction proof on a miter of both), and the bench sets every lane around each core reset release, which kills the two mutants of the mask.
+- The status counters count the valid bits from the link registers, with their own window register, so no port path crosses the die to them. Every valid bit from the first cycle after a core reset is counted, which `test=reset_core` checks exactly for the cycles at the second, third and fourth edge after a release, and every core reset release of the bench counts the links from that cycle on.
+- The sequencer copies the configuration again after any 0 of `CTRL.ENABLE`, however brief, also when the APB reset clears it while the sequencer arms or runs (`test=reset_armed`, `test=enable_pulse`, `test=reset_both`, `test=enable_phases`; each fails on the RTL of commit 61a769c).
+- A counter read that completes without error never finds the snapshot changing: the snapshot changes only inside its handshake, and a core reset makes counter reads return 0 until the next `SNAP`. `make snapshot-read-sim` checks it against the crossing's 10 ns bound at drifting phases of both resets; it found 23 unstable reads on the RTL of commit 61a769c and none after the mend.
+- On a new machine with an empty build folder the tile rebuilt from synthesis to views equal to the committed hand-off views, and `signoff run signoff/tiv_tile.toml` ended SIGNOFF PASS tiv_tile, 29 passed, with all 16 recorded figures equal (record r20).
 - Scan ports match the specification: every scan output is 0 in operation, and the scan inputs are a false path in operation, which the testbench checks with random scan inputs in every run.
 - The ECO trims each tile's clock pin with the extracted wires, by a pad cell out or a BUFx2 in, to within 12 ps of the tiles' mean at SS and FF, before it balances the two trees' roots. On D's global route, where sector 0 read +51.9 ps from the top's mean, the trim took the pins to within 16.1 ps of their mean (record r15), and on r18's routed top, where they lay from -25.6 to +34.4 ps, to within 17.4 ps (record r19).
 - The library loading, the reading of constraints and the scan stitching of both levels come from one file of procedures; the tile rebuilt with it to a byte-identical GDS, netlist and views, and the top's stages up to stitching to byte-identical databases (record r15).
@@ -46,13 +49,14 @@ Closed:
 - The top's abstract opens M1 to M5 exactly over the keep-out, and the own check of the fit around the monitor (`make check-monitor-fit`) passes every item on r11's layout. Each own check has a `[[fault]]` entry in `signoff/tiv_top.toml`.
 
 Open:
+- The top of the mended RTL (commit cd01b88) reached global route only (record r20). Its detailed route, ECO, final views, GDS and sign-off are open, so sign-off's equivalence and gate-level checks of the top would run against netlists of the RTL before the mend until the top is routed again. At global route the worst setup paths are the ranking block's (-9.9 ps) and the word counts from sectors 14 and 15's link registers (-15.6 ps, a launch 123 ps after the capture at SS), and the registers' tree came 82 ps later than in r18 at SS; the stages did not repeat exactly on this machine (two runs of the same placement differed), and neither cause was examined.
 - The ECO round on r18's routed top now converges (record r19). Its first converged run read setup -248.5 ps, because the resizer had timed every net that it edited without wire and the hold buffers ahead of the link ports' routed port buffers had been moved on to the link registers; commit 31f8d7d times edited nets with the placement estimate, keeps every other net's extracted parasitics, gathers hold buffers only through new cells, keeps buffers in the setup repair (its buffer removal stopped with GRT-0703 inside the incremental global route) and predicts the root balancing's shift instead of taking a trial cell out. Run C of that flow routed 2,996 nets again to 0 violations in 1:24:15 on 12 threads; its final views read setup -45.8 ps at SS inside the ranking block, hold met at FF in both modes and -2.0 ps at SS on one link port, and 80 slew misses at SS on tiles' link pins. The net from sector 14's clock trim cell to its leaf (`clk_tile_trim_557728`) has no wire: the trim made it ahead of the incremental global route, which never marked it. The round now marks every net without a wire for that route and stops if one is left after its detailed route (commit b1f24ea), but in a routing session on a copy of run C's database the marked net still came out without wire (record r19), so the marking is no fix: the check makes the next round fail on such a net instead of writing it, and routing it is open.
 - Ranking block: the group key registers launch behind three delay cells of the tree's latency balancing (77 ps at SS) into list registers that an early leaf clocks, so with the 5% derates over about 320 ps of unshared clock the launch lies 79 ps after the capture. The round's new release of launch delay found those cells and kept them, since 96 registers behind them capture with only +13.9 ps of setup; the setup repair resized the paths from -64.6 to -45.8 ps. This is the clock structure item below: the trees and their derates, not the logic.
 - Detailed routing of the top took 13,240 s on 12 threads for r18 (first pass 0:51:46, 9.5 CPU hours), against 18,824 s for r15 and 104 minutes for r13's top. Spreading the east strip's logic did not change the first pass's pace (r17), the decap and fill cells cost 3% of it, and which change of r17 and r18 shortened r18's later passes was not isolated. The ECO's incremental route took 1:10:03 (r19, run A) and 1:24:15 (run C) on 12 threads, where r16's stalled. A route and its ECO still do not fit one working session with its records, so the route is started from a saved global route.
-- The top is not signed off on the current RTL. Sign-off's timing check on r19's final views (`signoff run signoff/tiv_top.toml --only timing`, record r19) ends SIGNOFF FAIL with parasitics failed (the net without wire above), slack, clocks and electrical open, and corners, exceptions, constrained and sdc passed. Clocks: 30 of 1,691 port registers lie up to 58.5 ps from the mean at SS against the 49.9 ps bound (sector 9's link registers), and 1,149 of 6,782 register clock pins exceed 60 ps of slew at TT, worst 278.8 ps behind the candidate store's clock gates (`u_candidate_store.g_sector[10]`), as before the ECO (1,148 in r18); its cause was not examined in this session. The drc, LVS, power, IR, antenna, routing and the other sign-off checks did not run on r18 or r19; the last full sign-off of the top (r11) is in `signoff/pending`.
+- The top is not signed off on the current RTL. Sign-off's timing check on r19's final views (`signoff run signoff/tiv_top.toml --only timing`, record r19) ends SIGNOFF FAIL with parasitics failed (the net without wire above), slack, clocks and electrical open, and corners, exceptions, constrained and sdc passed. Clocks: 30 of 1,691 port registers lie up to 58.5 ps from the mean at SS against the 49.9 ps bound (sector 9's link registers), and 1,149 of 6,782 register clock pins exceed 60 ps of slew at TT, worst 278.8 ps behind the candidate store's clock gates (`u_candidate_store.g_sector[10]`), as before the ECO (1,148 in r18); its cause was not examined. The drc, LVS, power, IR, antenna, routing and the other sign-off checks did not run on r18 or r19; the last full sign-off of the top ran on r11's layout of an earlier RTL. The rows of `signoff/pending` name the items of r19's timing check that fail and the own checks that fail on r19.
 - Clock structure: the two trees still share nothing after the clock pin, so the 5% derates act on the unshared latency of each side; in the ranking block they add to the launch delay above. After r19's ECO the tiles' registers lie from -1.4 to +14.1 ps of the top's mean at SS and from +1.9 to +29.4 ps at FF, as the round reads them before its repair. `make clock-skew` on r19's final views fails: the tiles' registers lie from -0.6 to +22.4 ps of the top's mean at SS, within the 30 ps bound, but from +2.3 to +39.4 ps at FF, where sectors 4 (+39.4 ps) and 2 (+32.4 ps), whose pad cells the trim took out, are beyond it, and the net without wire fails it at both corners (r15 before its ECO: +59.2 to +111.4 ps at SS). One leaf examined behind the candidate store's clock gates, whose clock pins miss their slew limit at TT, drives 12 registers spread over 10 x 230 um (`clknet_2_1__leaf_u_candidate_store.g_sector[10].g_rank[0].entry_clk`): the tree clusters a gate's registers wherever their data placed them.
 - Accuracy of the tile's views: on r18's final views before its ECO, `make view-accuracy` with the tile's views of commit 1faaea2 puts links, window, configuration and reset within 10 ps of flat timing at SS and FF, hold of every class within 5.6 ps, and every shift class within 10 ps, but the candidate outputs of sectors 3, 5 and 14 read up to 23.1 ps optimistic at FF (20.7 ps at SS). The tile's output buffer stands away from its pin, and the view cannot carry the 0.87 kOhm of tile wire in series with the top's long net to its first repeater (record r19, review item K15). The fix lies in the tile (output buffers at their pins, or a capacitance limit on its output pins) and is not made.
-- Flat timing of r19's final views (`make flat-timing`, record r19) at SS: in operation setup -45.8 ps on 168 endpoints (the ranking block, as in sign-off), hold +9.5 ps, the accumulate loop +78.5 to +78.6 ps in all 16 instances, every sector's link setup and hold positive; in shift setup +816.1 ps and hold +3.7 ps; its parasitics item fails on the trim net without wire. At FF in operation setup +221.0 ps and hold +4.3 ps, every link item positive. In shift at FF setup +909.5 ps and hold +4.3 ps; each of the four sessions fails on the net without wire, and operation at SS on setup as well. The top's scan shift simulation, `make top-view-accuracy` and the other own checks did not run on r19, and `make view-accuracy` on r19 stops in every session on the net without wire, and the shift pass of the hold repair (commit c4570ba) has not run in a stage, since r18's global route predates it. On r15's final views before the ECO, the top's hand-off Liberty came within 10 ps of flat timing on every operation class at SS and FF (record r17). The top's hand-off views are not committed.
+- Flat timing of r19's final views (`make flat-timing`, record r19) at SS: in operation setup -45.8 ps on 168 endpoints (the ranking block, as in sign-off), hold +9.5 ps, the accumulate loop +78.5 to +78.6 ps in all 16 instances, every sector's link setup and hold positive; in shift setup +816.1 ps and hold +3.7 ps; its parasitics item fails on the trim net without wire. At FF in operation setup +221.0 ps and hold +4.3 ps, every link item positive. In shift at FF setup +909.5 ps and hold +4.3 ps; each of the four sessions fails on the net without wire, and operation at SS on setup as well. The top's scan shift simulation, `make top-view-accuracy` and the other own checks did not run on r19, and `make view-accuracy` on r19 stops in every session on the net without wire, and the shift pass of the hold repair (commit c4570ba) first ran in r20's tree and global route stages, on the mended RTL. On r15's final views before the ECO, the top's hand-off Liberty came within 10 ps of flat timing on every operation class at SS and FF (record r17). The top's hand-off views are not committed.
 - Carried over: the link word registers are not clock gated (review item L5); the tile's synthesis is redone when its design file's bench list changes; the cone-sum and configuration-stage mutants are argued unobservable and stay listed.
 
 ## Release
@@ -61,7 +65,7 @@ Release 1.0 is not cut. It needs `signoff run --release` to end with SIGNOFF PAS
 
 ## Running
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's self-check, the testbench and mutants at both levels through `signoff run --only lock,design,bench,coverage,mutants`, the tile flow through global placement with its floorplan check and `signoff run --early`, and the top's synthesis with `signoff run --early` on the views of the placed tile. It ends with a line `N passed, N failed`, and took 14.6 minutes on a clean clone of commit 0473550 (5 passed, 0 failed), pinned to 14 cores; the commits after it change records and documents only. On 10 cores it took 24.1 minutes (commit c4570ba).
+The test command is `make ci`, which `.ci/run` calls. It runs the model's self-check, the own RTL checks of reset states and snapshot reads, the testbench and mutants at both levels through `signoff run --only lock,design,bench,coverage,mutants`, the tile flow through global placement with its floorplan check and `signoff run --early`, and the top's synthesis with `signoff run --early` on the views of the placed tile. It ends with a line `N passed, N failed`, and took 12.2 minutes on a clean clone of commit 771f905 (6 passed, 0 failed), pinned to 11 cores while the top's global route ran on the other four; the commits after it change records and documents only. It took 14.6 minutes on 14 cores for commit 0473550 and 24.1 minutes on 10 cores for commit c4570ba.
 
 A stage is redone when the content of a source that it reads changes, not its date: each source has a checksum under `build/stamps`, rewritten only when the sum changes, so that a fresh checkout over a kept `build/` starts no stage again. Outputs under `build/`, the kit and the flow are taken by date. `make -n` lists every stage, since it cannot tell an unchanged checksum.
 
@@ -76,7 +80,7 @@ A stage is redone when the content of a source that it reads changes, not its da
 | `make corridor-loading`, `make flat-timing` | the tile's setup with loaded corridors; flat timing of the top at SS and FF in both modes |
 | `make check-floorplan`, `make top-check-floorplan` | the floorplan and scan targets of each level |
 | `make top-pin-density PIN_DENSITY_STAGE=placed` | signal pins and cell area of the top's own cells in 5 um bins of a stage's database, the worst first |
-| `make scan-sim`, `make top-scan-sim`, `make reset-xsim`, `make check-slvt`, `make top-check-slvt` | the own checks of scan shift, reset states and SLVT share |
+| `make scan-sim`, `make top-scan-sim`, `make reset-xsim`, `make snapshot-read-sim`, `make check-slvt`, `make top-check-slvt` | the own checks of scan shift, reset states, counter reads against the snapshot crossing's bound and SLVT share |
 | `make check-monitor-fit`, `make clock-skew`, `make view-accuracy`, `make top-view-accuracy` | the fit of the top's GDS and abstract around the monitor, the tiles' registers against the top's mean clock arrival at SS and FF, the tile's views against flat timing on every boundary class, and the top's hand-off Liberty against flat timing at every port |
 | `python3 tests/gen_cases.py` | regenerates the cases in `tests/cases` from the model |
 
@@ -89,7 +93,7 @@ The flow needs the installed `signoff` command (the project's sign-off: only SIG
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, package `tiv_pkg` |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench and the benches of the own simulation checks |
 | `model/`, `tests/` | the bit-exact reference model, the case generator and the generated cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis settings and the Tcl stages of each level |
