@@ -65,7 +65,7 @@ Release 1.0 is not cut. It needs `signoff run --release` to end with SIGNOFF PAS
 
 ## Running
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's self-check, the own RTL checks of reset states and snapshot reads, the testbench and mutants at both levels through `signoff run --only lock,design,bench,coverage,mutants`, the tile flow through global placement with its floorplan check and `signoff run --early`, and the top's synthesis with `signoff run --early` on the views of the placed tile. It ends with a line `N passed, N failed`, and took 12.2 minutes on a clean clone of commit 771f905 (6 passed, 0 failed), pinned to 11 cores while the top's global route ran on the other four; the commits after it change records and documents only. It took 14.6 minutes on 14 cores for commit 0473550 and 24.1 minutes on 10 cores for commit c4570ba.
+The test command is `make ci`, which `.ci/run` calls. It runs the model's self-check, the own RTL checks of reset states and snapshot reads, the testbench and mutants at both levels through `signoff run --only lock,design,bench,coverage,mutants`, the tile flow through global placement with its floorplan check and `signoff run --early`, and the top's synthesis with `signoff run --early` on the views of the placed tile. It ends with a line `N passed, N failed`, and took 10.9 minutes on a clean clone of commit 9b9cee0 (6 passed, 0 failed), pinned to 14 cores; the commits after it change records and documents only. It took 12.2 minutes on 11 cores for commit 771f905, beside a global route of the top, and 24.1 minutes on 10 cores for commit c4570ba.
 
 A stage is redone when the content of a source that it reads changes, not its date: each source has a checksum under `build/stamps`, rewritten only when the sum changes, so that a fresh checkout over a kept `build/` starts no stage again. Outputs under `build/`, the kit and the flow are taken by date. `make -n` lists every stage, since it cannot tell an unchanged checksum.
 
