@@ -64,6 +64,8 @@ Of the 31 setup endpoints left at global route, 27 are the ranking block's list 
 
 The registers' tree came 82 ps later at SS than in r18 on the same flow settings and the same tile views. The two runs differ in RTL only in the top's control blocks, but also in machine and OpenROAD build. The calibrated derate of the registers' tree still acts: on r20's tree database the registers' mean reads 663.6 ps at SS with it and 753.8 ps with a factor of 1.0 in its place, so the tree itself is slower, and why was not examined. Two runs of this record's stages on the same inputs, before and after commit 771f905 (which changed only the hold repair), already differed at placement (half-perimeter wire length 1,504,657 um and 1,504,160 um before detailed placement, setup +0.8 ps and -6.2 ps after it), so the stages did not repeat exactly on this machine. Whether synthesis, which ran again for a change of the bench list, or global placement differed was not found.
 
+Sign-off's early run on the global route (``signoff run signoff/tiv_top.toml --early build/tiv_top/global_route.odb``, ideal clocks and no parasitics) ended SIGNOFF PARTIAL with lock, taps, exceptions, constrained and sdc passed (33,838 timed endpoints, 13 exceptions covering 672 endpoints).
+
 Not done
 --------
 
