@@ -60,7 +60,7 @@ Results
      - 61
      - 65 (4 cloned by the tree builder)
 
-Of the 31 setup endpoints left at global route, 27 are the ranking block's list registers behind ``u_ranking.group_key`` (-9.9 ps at worst), as in r18 and r19, one is the enable of the north band's configuration gate (-4.9 ps), and three are the status counters' word counts fed by the link registers of sectors 14 and 15 (-15.6 ps, ``g_sector[15].u_link_stage.link_valid[0]`` to ``u_status_counters.accepted_count[8]``). That path runs through nine repeaters from the north band to the south strip, and its launch clock arrives 123 ps after its capture clock at SS. Hold at FF misses on 78 endpoints, most of them the candidate store's gated registers fed from the transport registers (-13.7 ps at ``u_candidate_store.g_sector[6].g_rank[1].entry_payload[28]``), which the ECO repairs again with extracted wires.
+Of the 31 setup endpoints left at global route, 27 are the ranking block's list registers behind ``u_ranking.group_key`` (-9.9 ps at worst), as in r18 and r19, one is the enable of the north band's configuration gate (-4.9 ps), and three are the status counters' word counts fed by the link registers of sectors 14 and 15 (-15.6 ps, ``g_sector[15].u_link_stage.link_valid[0]`` to ``u_status_counters.accepted_count[8]``). That path runs through nine repeaters from the north band to the south strip, and its launch clock arrives 123 ps after its capture clock at SS. In the ranking block the launch lies even further behind: ``u_ranking.group_key[23]`` is clocked at 754.9 ps at SS behind six of the tree's balancing delay cells (``delaybuf_7``, ``_5``, ``_6``, ``_0``, ``_1`` and ``_2``, about 165 ps) ahead of the group gate, while ``u_ranking.u_list.list[79]`` captures at 620.5 ps behind the list gate and three pad cells, with their common path ending at ``delaybuf_8``. The logic between them takes 862 ps, so the path would meet setup by about 125 ps with both registers at the same arrival, and the group key registers also capture from the candidate store, where r19 read only +13.9 ps, so the skew cannot simply move to that side. Hold at FF misses on 78 endpoints, most of them the candidate store's gated registers fed from the transport registers (-13.7 ps at ``u_candidate_store.g_sector[6].g_rank[1].entry_payload[28]``), which the ECO repairs again with extracted wires.
 
 The registers' tree came 82 ps later at SS than in r18 on the same flow settings and the same tile views. The two runs differ in RTL only in the top's control blocks, but also in machine and OpenROAD build. The calibrated derate of the registers' tree still acts: on r20's tree database the registers' mean reads 663.6 ps at SS with it and 753.8 ps with a factor of 1.0 in its place, so the tree itself is slower, and why was not examined. Two runs of this record's stages on the same inputs, before and after commit 771f905 (which changed only the hold repair), already differed at placement (half-perimeter wire length 1,504,657 um and 1,504,160 um before detailed placement, setup +0.8 ps and -6.2 ps after it), so the stages did not repeat exactly on this machine. Whether synthesis, which ran again for a change of the bench list, or global placement differed was not found.
 
