@@ -66,6 +66,8 @@ The registers' tree came 82 ps later at SS than in r18 on the same flow settings
 
 Sign-off's early run on the global route (``signoff run signoff/tiv_top.toml --early build/tiv_top/global_route.odb``, ideal clocks and no parasitics) ended SIGNOFF PARTIAL with lock, taps, exceptions, constrained and sdc passed (33,838 timed endpoints, 13 exceptions covering 672 endpoints).
 
+Sign-off's gate-level simulation (``--only gatesim,equiv``, ``build/signoff/gs1``) ran every one of the 12 bench runs on the synthesized netlist of the mended RTL from three random starts and from all ones, and all passed. Its item for the final netlist, and the equivalence check, could not run without a final database, so both checks end in error.
+
 Not done
 --------
 
