@@ -1,12 +1,9 @@
-# A net that a level's edits ahead of the incremental global route left
-# without wires, such as the net that a trim cell drives, is no dirty net for
-# that route, and where no later step moved its cells it was neither globally
-# nor detail routed: after the ECO of r18, sector 14's clock leaf had no wire
-# from its trim cell (clk_tile_trim_557728, record r19). One pin of each such
-# net is connected again once the incremental route has started, which marks
-# the net for it; in a test on r19's database the marked net still came out
-# without wire (record r19), so the check after the detailed route is what
-# holds, and a round that leaves such a net stops there.
+# A net that has no wire when the incremental global route starts is no
+# dirty net for that route unless one of its cells moves after the start:
+# reconnecting one of its pins did not take it into the route (record r19).
+# Each such net's driver is therefore moved one site and back once the route
+# has started, as the legalization moves the cells whose nets it routes, and a
+# round that still leaves a net without wire after its detailed route stops.
 proc wireless_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -19,13 +16,16 @@ proc wireless_nets {} {
 proc mark_wireless_nets {} {
   set marked 0
   foreach net [wireless_nets] {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} continue
-    $iterm disconnect
-    $iterm connect $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + [[[$inst getMaster] getSite] getWidth]}] $y
+    $inst setLocation $x $y
     incr marked
   }
-  utl::info FLW 188 "$marked nets without wires marked for the incremental global route"
+  utl::info FLW 188 "$marked nets without wires marked for the incremental global route by a move of their driver"
 }
 
 foreach corner $corners {
@@ -55,6 +55,10 @@ if {[llength [info procs before_incremental_route]]} {
   before_incremental_route
 }
 global_route -start_incremental
+# a level's edits that the incremental global route has to follow
+if {[llength [info procs inside_incremental_route]]} {
+  inside_incremental_route
+}
 mark_wireless_nets
 
 if {[llength [info procs before_repair]]} {
@@ -191,8 +195,18 @@ for {set round 1} {1} {incr round} {
   utl::warn FLW 77 "$pin has no access point, so [$net getName] is routed again"
 }
 set violations [drt::detailed_route_num_drvs]
-# every net of two pins or more carries a wire after the route
+# Every net of two pins or more carries a wire after the route. A net left
+# without one gets one more incremental global and detailed route of its own.
 set unrouted [wireless_nets]
+if {[llength $unrouted]} {
+  utl::warn FLW 190 "[llength $unrouted] nets have no wire after the ECO's detailed route, first [[lindex $unrouted 0] getName]; they are routed again"
+  global_route -start_incremental
+  mark_wireless_nets
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc_second.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set unrouted [wireless_nets]
+}
 if {[llength $unrouted]} {
   utl::error FLW 189 "[llength $unrouted] nets have no wire after the ECO's detailed route, first [[lindex $unrouted 0] getName]"
 }

@@ -118,7 +118,9 @@ proc remove_clock_buffer {pad} {
     }
   }
 }
-proc trim_tile_pins {} {
+# Late pins lose pad cells ahead of the incremental global route (side
+# "late"), early pins gain trim cells inside it (side "early"), see below.
+proc trim_tile_pins {side} {
   global tile_trim_tolerance max_tile_trim_rounds trim_cell_delays
   set block [ord::get_db_block]
   set tile_tree::dbu [$block getDbUnitsPerMicron]
@@ -139,6 +141,7 @@ proc trim_tile_pins {} {
       set best ""
       set best_worst $worst
       if {[dict get $deviation SS] > 0} {
+        if {$side ne "late"} continue
         foreach pad [pad_chain $leaf] {
           set name [$pad getName]
           set delays [lmap corner {SS FF} {expr {[pin_arrival $name/Y $corner] - [pin_arrival $name/A $corner]}}]
@@ -156,6 +159,8 @@ proc trim_tile_pins {} {
           incr acted
           continue
         }
+      } elseif {$side ne "early"} {
+        continue
       } elseif {[worst_deviation $deviation {*}$trim_cell_delays] < $worst} {
         set box [$leaf getBBox]
         set name clk_tile_trim_[incr added]
@@ -184,8 +189,8 @@ proc trim_tile_pins {} {
   }
   set deviations [tile_deviations]
   set worst [tcl::mathfunc::max {*}[lmap {pin deviation} $deviations {worst_deviation $deviation}]]
-  utl::info FLW 146 [format "tiles' clock pins within %.1f ps of their mean at SS and FF after %d pad cells taken out and %d added" \
-    $worst $removed $added]
+  utl::info FLW 146 [format "%s pins: tiles' clock pins within %.1f ps of their mean at SS and FF after %d pad cells taken out and %d added" \
+    $side $worst $removed $added]
 }
 
 # The trees were balanced with estimated clock wires. Extracted, the
@@ -194,13 +199,19 @@ proc trim_tile_pins {} {
 # the top's mean. Delay cells go ahead of whichever root is early, as when the
 # trees were built, until the tiles' registers lie as close to the top's
 # mean at SS and FF as whole cells take them, with the extracted wires.
-# The trim comes ahead of the incremental global route: within it,
+# Pad cells are taken out ahead of the incremental global route: within it,
 # remove_buffers joins the global routes of the pad's two nets at the pad's
 # pin, and it stopped where one of them had no segment there (GRT-0703 on
-# sector 4's pad in r18).
+# sector 4's pad in r18). Trim cells are added inside it, so that the route
+# follows their new nets as it follows the repair's buffers: a trim cell added
+# ahead of it and not moved afterwards left its net without wire (sector 14's
+# leaf in r19).
 proc before_incremental_route {} {
-  trim_tile_pins
+  trim_tile_pins late
   release_launch_delay
+}
+proc inside_incremental_route {} {
+  trim_tile_pins early
 }
 # The tree's latency balancing put delay cells ahead of some of the
 # registers' clock gates. Extracted, three of them (77 ps at SS) made the
