@@ -73,6 +73,9 @@ if {[info exists eco_max_wire_length]} {
   }
   repair_design -max_wire_length $eco_max_wire_length -slew_margin $eco_slew_margin
 }
+if {[llength [info procs after_repair_design]]} {
+  after_repair_design
+}
 # Inside the incremental global route, taking a buffer out joins the global
 # routes of its two nets, which stopped with GRT-0703 (no segment at the
 # buffer's pin) once the edited nets had estimates (record r19), so the

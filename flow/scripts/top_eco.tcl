@@ -308,6 +308,69 @@ proc release_launch_delay {} {
   }
   utl::info FLW 187 "$released delay cells of the registers' tree taken out ahead of failing launches"
 }
+# The tile's views state an 80 ps max_transition at every input, and
+# repair_design holds each driver to its own limit, not to its loads': on
+# r20's global route 160 of the first tiles' link pins (sectors 0, 5 and 10)
+# exceeded it, up to 147.5 ps at SS, each driven by a BUFx2 repeater in the
+# channel east of the tile over 66 um of wire back to the tile's west edge,
+# where the margin holds no row. The driver of each load pin over its limit is
+# sized up along the buffers of its own threshold voltage while the pin stays
+# over it.
+set load_slew_buffers {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f}
+proc slew_violating_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin] && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc after_repair_design {} {
+  global load_slew_buffers
+  set resized 0
+  set left {}
+  for {set round 1} {$round <= [llength $load_slew_buffers]} {incr round} {
+    set sized {}
+    set left {}
+    foreach name [slew_violating_pins] {
+      set pin [get_pins $name]
+      if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+        lappend left $name
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        lappend left $name
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      set cell_name [get_full_name $cell]
+      if {$cell_name in $sized} continue
+      if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_\w+)$} [get_property [get_lib_cells -of_objects $cell] name] -> kind vt]} {
+        lappend left $name
+        continue
+      }
+      set next [lsearch $load_slew_buffers $kind]
+      if {$next < 0 || $next + 1 >= [llength $load_slew_buffers]} {
+        lappend left $name
+        continue
+      }
+      replace_cell $cell_name [lindex $load_slew_buffers [expr {$next + 1}]]_$vt
+      lappend sized $cell_name
+    }
+    incr resized [llength $sized]
+    if {![llength $sized]} break
+  }
+  utl::info FLW 191 "$resized buffer sizes raised for their loads' slew limits, [llength $left] pins left over their limits"
+  foreach name [lrange $left 0 9] {
+    utl::info FLW 192 "left over its slew limit: $name"
+  }
+}
+
 proc before_repair {} {
   global max_clock_delay_cells clock_delay_cell before
   set ::routed_cells $before
