@@ -151,7 +151,7 @@ TOP_VIEWS := $(TOP_BUILD)/views
 TILE_DB ?= build/tiv_tile/placed.odb
 
 .PHONY: top-synth top-views top-floorplan top-scan top-pdn top-global top-stitch top-place \
-	top-cts top-global-route top-route top-eco top-final top-gds top-picture top-handoff top-check-floorplan top-pin-density top-ci
+	top-cts top-global-route top-route top-eco top-eco-route top-final top-gds top-picture top-handoff top-check-floorplan top-pin-density top-ci
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -164,6 +164,7 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-global-route: $(TOP_BUILD)/global_route.odb
 top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
+top-eco-route: $(TOP_BUILD)/eco_route.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-picture: $(TOP_BUILD)/top.png
@@ -247,9 +248,15 @@ $(TOP_BUILD)/eco.odb: $(call src,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef 
 	BUILD_DIR=$(TOP_BUILD) /usr/bin/time -f '%e s elapsed' taskset -c $(TOP_ROUTE_CPUS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) \
 		-log $(TOP_BUILD)/logs/eco.log flow/scripts/top_eco.tcl
 
-# The final views come from the ECO's database; its round routed r18's top to 0
-# violations (record r19). TOP_FINAL_INPUT=route takes the routed database instead.
-TOP_FINAL_INPUT ?= eco
+# A detailed route of the ECO's database again, for the nets that its markers name.
+$(TOP_BUILD)/eco_route.odb: $(call src,$(TOP_BUILD)/eco.odb flow/scripts/top_eco_route.tcl $(TOP_REPORTS) $(TOP_SETTINGS))
+	BUILD_DIR=$(TOP_BUILD) /usr/bin/time -f '%e s elapsed' taskset -c $(TOP_ROUTE_CPUS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) \
+		-log $(TOP_BUILD)/logs/eco_route.log flow/scripts/top_eco_route.tcl
+
+# The final views come from the second route of the ECO's database, which took
+# r21's 668 markers after the round to 0 (record r21). TOP_FINAL_INPUT=eco takes
+# the round's own database, and TOP_FINAL_INPUT=route the routed one.
+TOP_FINAL_INPUT ?= eco_route
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(call src,$(TOP_BUILD)/$(TOP_FINAL_INPUT).odb flow/scripts/top_final.tcl $(TOP_REPORTS) $(TOP_SETTINGS))
 	FINAL_INPUT=$(TOP_FINAL_INPUT) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/final.log flow/scripts/top_final.tcl

@@ -101,6 +101,16 @@ scheme = "qualified"
 from = ["u_snapshot.snapshot"]
 reason = "the snapshot changes only between the request and its acknowledge, a handshake that the core reset does not touch, and APB reads it only after the synchronized acknowledge; the core reset reaches the read data only through the synchronized mark, which makes counter reads return 0"
 
+# The tiles' views time their scan inputs against clk whatever their scan
+# enable, so the tiles' scan inputs, a false path in operation, read as
+# asynchronous inputs into clk at each tile's scan_in pins.
+[[crossing]]
+scheme = "static"
+from = ["tile_scan_in"]
+to = ["g_sector[*].u_tile.scan_in"]
+modes = ["func"]
+reason = "in operation scan_en is 0, so each tile's scan multiplexers select their functional inputs and tile_scan_in reaches no tile register; the testbench drives random scan inputs in every cycle of every run with scan_en at 0 and checks every output against the model"
+
 # own checks, each seen to fail on a planted input
 
 # fit around the monitor: a cell and an M3 shape in the keep-out, a pin off its edge,
