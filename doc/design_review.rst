@@ -279,13 +279,29 @@ Each change below was made at the cause that a layout run showed. The cases were
    * - K16
      - After the ECO of r18 the net from sector 14's clock trim cell to its leaf had no wire: the trim made it ahead of the incremental global route, which takes only the nets that change after its start, and the detailed router left the unguided net unrouted without a marker (record r19).
      - serious
-     - The round stops if a net of two pins or more has no wire after its detailed route (commit b1f24ea). It also connects one pin of each such net again once the incremental global route has started, but that left the net unrouted in a test; routing it is open.
-     - Sign-off's parasitics check on r19's final views names the net; a routing session on a copy of run C's database marked it and left it without wire (record r19)
+     - The trim adds its cells inside the incremental global route and takes pad cells out ahead of it; a net still without wire when that route starts is marked by a move of its driver one site and back; a round that leaves such a net after its detailed route routes it once more and then stops (commit 5640eed).
+     - ECO of r21: 7 nets without wire marked, none left; sign-off's parasitics check passes at SS, TT and FF (record r21)
    * - K17
      - The hold repair's shift pass read the shift constraints inside the stage's session, and the operation constraints read after it never set ``test_mode`` back, so the rest of the tree and global route stages timed with the reset synchronizers bypassed, and the gates' enables kept don't-care values, under which the tree stage's constraint check found 65 unconstrained endpoints (record r20).
      - moderate
      - The pass takes the case analysis of ``test_mode`` and ``scan_en`` off before the operation constraints are read again, and the tree stage's constraints are checked on its written database in a session of their own (commit 771f905).
      - The tree stage of r20: its own check passes with 132 endpoints, all reached only from the scan inputs (record r20)
+
+   * - K18
+     - The ECO round's detailed route of r21 stopped on a pin without access point, and its second route, over the first one's wires, held 668 markers through its last 40 passes (record r21).
+     - serious
+     - A stage of its own takes the wires off every signal net that the markers name and routes the ECO's database again on its kept global routes; the final views come from it (commit 4febe86).
+     - r21: 323 nets routed again, 0 markers after 22 passes; the final GDS passes the stream check (record r21)
+   * - K19
+     - The top's final stage wrote its database after extracting parasitics, which drops the router's patches, so sign-off's routing check read about 50,000 markers on r21's first final database where the router counted 668 (record r21).
+     - serious
+     - The final stage writes its database, DEF and netlist before the extraction (commit 4febe86).
+     - Sign-off's routing check on r21's final views (record r21)
+   * - K20
+     - The tiles' views time their scan inputs against clk whatever their scan enable, so sign-off read the tiles' scan inputs, a false path in operation, as 128 asynchronous crossings without an entry (record r21).
+     - moderate
+     - They are listed as a static crossing in operation, with the testbench's random scan inputs as the reason (commit 4febe86).
+     - Sign-off's crossing check on r21's final views passes, 9 of 9 items
 
 Defects found at the ports after layout
 ---------------------------------------

@@ -416,3 +416,13 @@ Each row is a run that decided something. Setup and hold are the worst slack at 
      - 0
      -
      - 3,943.3 um2 of logic
+   * - r21
+     - 08f4225 (ECO), 4febe86 (second route, final), the mended RTL of cd01b88
+     - top
+     - routed, ECO, second route of its markers; sign-off's timing
+     - -41.2 ps
+     - -2,124.0 ps
+     - +2.8 ps (FF), +9.5 ps (SS)
+     - 0
+     - 0 routing markers
+     - 3,948.7 um2 of logic
