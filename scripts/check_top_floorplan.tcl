@@ -451,9 +451,12 @@ proc scan_successors {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
+      # the stitching gates each chain's tail with scan_en ahead of its port
+      # buffer, and in shift the gate passes its input A
+      set through_gate [expr {[regexp {^scan_out_\d+_gate$} [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[is_repeater $inst]} {
+      } elseif {[is_repeater $inst] || $through_gate} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend pending [$output getNet]

@@ -57,9 +57,12 @@ proc chain_loads {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
+    # the stitching gates each chain's tail with scan_en ahead of its port
+    # buffer, and in shift the gate passes its input A
+    set through_gate [expr {[regexp {^scan_out_\d+_gate$} [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found $inst
-    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] || $through_gate} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[chain_loads [$output getNet]]
