@@ -85,3 +85,58 @@ Final views
    [INFO FLW-0042] final: setup link words to tiles            1472 endpoints  WNS    101.6 ps  TNS        0.0 ps  failing 0
 
 The GDS passed the project's stream check, and the picture in the README was drawn from it.
+
+Sign-off
+--------
+
+``signoff run signoff/tiv_top.toml -j 11 --out build/signoff/tiv_top.r21`` (CPUs 0 to 10, 51 minutes, drc 2,972 s of it) on these final views, with the flow of commit 4febe86 and the pending rows of commit a1a77a9:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 245 s
+           fail slew/func/SS: 78 pins over; worst g_sector[5].u_tile/trk_word[10] 0.1757 ns (at most 0.08), g_sector[0].u_tile/trk_word[73] 0.1625 ns (at most 0.08)
+   PASS  parasitics   3 of 3 items passed, 246 s
+   OPEN  slack        35 of 36 items passed, 248 s
+           fail setup/func/SS: -0.041199 ns (at least 0), u_ranking.group_key[34]$_DFF_P_/QN to u_ranking.u_list.list[279]$_SDFF_PP0_/D; 200 of 16619 endpoints miss, by 2.123 ns in all
+   PASS  lvs          7 of 7 items passed, 848 s
+   PASS  ir           2 of 2 items passed, 850 s
+   OPEN  clocks       11 of 16 items passed, 1248 s
+           fail port_skew/func/SS/clk: 0.069604 ns (at most 0.0499), g_sector[9].u_link_stage.link_word[47]$_DFF_P_/CLK at 0.7622, mean 0.6926; 43 of 1691 port registers over
+           fail slew/func/TT: 249.21 ps (at most 60), u_candidate_store.g_sector[5].g_rank[0].entry_payload[25]$_DFF_P_/CLK; 1025 of 6786 pins over
+   PASS  routing      6 of 6 items passed, 1331 s
+   PASS  drc          3 of 3 items passed, 2972 s
+   ERROR faults       8 of 11 items passed, 146 s
+           error top_scan_enable_open: the command fails without the fault: [ERROR FLW-0092] chain 0 has 0 loads after 2215 flops
+           error monitor_fit_pin: the command fails without the fault: make: *** [Makefile:335: check-monitor-fit] Error 1
+           error top_floorplan_keepout_cell: the command fails without the fault: 1 checks failed on build/tiv_top/placed.odb
+   FAIL  record       8 of 17 items passed, 0 s
+   SIGNOFF FAIL tiv_top (not signed off): 26 passed; failed: faults, record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt
+
+The other checks passed: lock, size, design, placement, structure, crossings, equiv, bench, grid, macros, coverage, corners, power, gatesim, rtl, mutants, exceptions, constrained, sdc, levels and goals. Port skew and clock slew fail at TT and FF as at SS, and slew at TT and FF in both modes. The figures: setup -41.2 ps, hold +2.8 ps, cell area 9,241.8 um2, 1,668,400 um of wire, 72.3 mW, 33,838 timed endpoints. The record check compares them with r11's figures in ``runs/signoff.csv``, of an earlier RTL and layout, and fails on nine of them; no run with ``--record`` was made.
+
+Two of the three own checks that failed without their fault stopped at the gate that the stitching has put ahead of each scan output buffer since commit bbf7dfd: the floorplan check's chain walk (``chain 0 branches or stops after 2215 flops; chain 0 ends at ''``) and the scan shift simulation's (``chain 0 has 0 loads after 2215 flops``). Their walkers now pass through that gate's input A, which scan_en opens in shift. ``make top-check-floorplan`` then passed every item on r20's placement (``chains 0: 2215 clk, 1: 2215 clk, 2: 2216 clk, 3: 136 pclk``), and ``make top-scan-sim`` on r21's final netlist shifted every chain end to end (``4 passed, 0 failed``). The third, ``make check-monitor-fit``, needs the top's abstract, which was not written (below). With the walkers mended, ``signoff run signoff/tiv_top.toml --only faults -j 6 --out build/signoff/r21_faults`` (431 s) passed 10 of 11 items and failed on ``monitor_fit_pin`` alone.
+
+Own checks
+----------
+
+On r21's final views:
+
+- ``make clock-skew`` passes: the tiles' registers lie from -24.8 to -3.8 ps of the top's mean at SS (692.6 ps) and from -14.3 to +22.6 ps at FF (447.8 ps), within 30 ps; no clock net lacks extracted wire.
+- ``make flat-timing``: in operation at SS setup -41.2 ps on 199 endpoints (fail), hold +5.4 ps, the accumulate loop +78.4 to +78.6 ps in every instance, every link item positive; in shift at SS setup +834.4 ps and hold +0.7 ps; at FF in operation setup +234.4 ps and hold +2.8 ps, in shift +917.9 and +2.8 ps.
+- ``make view-accuracy`` fails on the candidate outputs, 14.3 ps optimistic at SS (sector 5) and 23.0 ps at FF (sector 2) against the 10 ps bound; every other class lies within it at SS and FF in both modes.
+- ``make top-check-slvt``: 4.89% SLVT, at most 25%.
+- ``make check-monitor-fit`` passes keepout_rule, tiles_gds and keepout_gds, and fails keepout_lef, pins_lef and outline, since the top's abstract is missing: the hand-off stage (``build/tiv_top/handoff/tiv_top_ss.lib``) stopped on its own check of the clock edge, ``[ERROR FLW-0176] the constraints drive clk with a 12.8 ps rise edge, not the 53.9 ps of the model``. The model's edge is a setting of the top; whether the ECO's delay cell at the clock port changed the port's load was not examined.
+- ``make top-view-accuracy`` did not run, since it reads the top's hand-off Liberty.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit a1a77a9 with an empty HOME, pinned to CPUs 0 to 13 beside the sign-off run: 6 passed, 0 failed, 13.8 minutes.
+
+Not done and next
+-----------------
+
+- Setup in the ranking block: a delay cell ahead of the group order registers, in place of the delay that the release would take from the group key, so that the release no longer has to keep the cells ahead of the group gate.
+- Slew at the first tiles' link pins: the driver sizing has to read the nets after the move of new cells off the tiles, and size again before the legalization that follows.
+- The hand-off stage's clock-edge check, the top's hand-off views and ``make check-monitor-fit`` and ``make top-view-accuracy`` on them.
+- A sign-off run with ``--record`` once the top's layout is the one to hand off.
