@@ -55,7 +55,7 @@ Release 1.0 is not cut. It needs `signoff run --release` to end with SIGNOFF PAS
 
 ## Running
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's self-check, the own RTL checks of reset states and snapshot reads, the testbench and mutants at both levels through `signoff run --only lock,design,bench,coverage,mutants`, the tile flow through global placement with its floorplan check and `signoff run --early`, and the top's synthesis with `signoff run --early` on the views of the placed tile. It ends with a line `N passed, N failed`, and took 13.8 minutes on a clean clone of commit a1a77a9 (6 passed, 0 failed), pinned to 14 cores beside the top's sign-off run; the commits after it change records and documents only. It took 10.9 minutes on 14 cores for commit 9b9cee0 with the machine otherwise idle.
+The test command is `make ci`, which `.ci/run` calls. It runs the model's self-check, the own RTL checks of reset states and snapshot reads, the testbench and mutants at both levels through `signoff run --only lock,design,bench,coverage,mutants`, the tile flow through global placement with its floorplan check and `signoff run --early`, and the top's synthesis with `signoff run --early` on the views of the placed tile. It ends with a line `N passed, N failed`, and took 13.8 minutes on a clean clone of commit a1a77a9 (6 passed, 0 failed), pinned to 14 cores beside the top's sign-off run; the commits after it change records, documents and the chain walks of two own checks that CI does not run. It took 10.9 minutes on 14 cores for commit 9b9cee0 with the machine otherwise idle.
 
 A stage is redone when the content of a source that it reads changes, not its date: each source has a checksum under `build/stamps`, rewritten only when the sum changes, so that a fresh checkout over a kept `build/` starts no stage again. Outputs under `build/`, the kit and the flow are taken by date. `make -n` lists every stage, since it cannot tell an unchanged checksum.
 
