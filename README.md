@@ -45,7 +45,7 @@ Open (each failing sign-off item has its row in `signoff/pending`):
 - Setup at SS: -41.2 ps on 200 endpoints in sign-off's timing of r21, all inside the ranking block from `u_ranking.group_key` into `u_ranking.u_list`. The group key registers launch behind six delay cells of the tree's latency balancing ahead of the group gate. The ECO's release of launch delay keeps them, because `u_ranking.group_order`, behind the same gate, captures with -20.5 ps before the repair (-2.8 ps after it). Releasing the delay for the group key alone needs a delay cell ahead of the group order registers in its place, which no stage makes yet.
 - Slew: 78 pins at SS, 28 at TT and 32 at FF exceed their limits. These are the first tiles' link pins, over the tile views' 80 ps (worst 175.7 ps at `g_sector[5].u_tile/trk_word[10]`), and at FF the test enables of two of the candidate store's clock gates. The repair's buffer for such a pin stands over the tile when the ECO's driver sizing reads it, and is then moved into the channel east of the tile, 66 um of wire from the pin. The sizing has to read the nets after that move.
 - Clocks: 43 to 44 of 1,691 port registers lie up to 69.6 ps from the mean against 49.9 ps at SS, TT and FF (sector 9's link registers), and 1,025 of 6,786 register clock pins exceed 60 ps of slew at TT (worst 249.2 ps, behind the candidate store's clock gates, whose leaves the tree spreads over up to 230 um).
-- Own checks on r21's final views: `make flat-timing` fails on setup in operation at SS (-41.2 ps on 199 endpoints, as in sign-off) and passes hold (+5.4 ps at SS), the accumulate loop (+78.4 to +78.6 ps in all 16 instances), every link item, shift at SS and FF and operation at FF; `make view-accuracy` fails on the candidate outputs, which the tile's views read 14.3 ps optimistic at SS and 23.0 ps at FF against the 10 ps bound (review item K15), and passes every other class; `make top-check-slvt` passes (4.89%). `make check-monitor-fit` passes its GDS items and cannot read the top's abstract, so its three abstract items fail: the hand-off views of r21 were not written, since the hand-off stage stops on its own check of the clock edge (`the constraints drive clk with a 12.8 ps rise edge, not the 53.9 ps of the model`), whose cause was not examined. The top's scan shift simulation and `make top-view-accuracy` did not run on r21.
+- Own checks on r21's final views: `make flat-timing` fails on setup in operation at SS (-41.2 ps on 199 endpoints, as in sign-off) and passes hold (+5.4 ps at SS), the accumulate loop (+78.4 to +78.6 ps in all 16 instances), every link item, shift at SS and FF and operation at FF; `make view-accuracy` fails on the candidate outputs, which the tile's views read 14.3 ps optimistic at SS and 23.0 ps at FF against the 10 ps bound (review item K15), and passes every other class; `make top-check-slvt` passes (4.89%). `make check-monitor-fit` passes its GDS items and cannot read the top's abstract, so its three abstract items fail: the hand-off views of r21 were not written, since the hand-off stage stops on its own check of the clock edge (`the constraints drive clk with a 12.8 ps rise edge, not the 53.9 ps of the model`), whose cause was not examined. `make top-view-accuracy` did not run on r21, since it reads the top's hand-off Liberty.
 - Sign-off of the top on r21 (`signoff run signoff/tiv_top.toml -j 11`, 51 minutes, `build/signoff/tiv_top.r21`) ends SIGNOFF FAIL tiv_top, 26 passed: drc, LVS, routing, IR, power, grid, crossings, equiv, rtl, gatesim, bench, coverage, mutants, parasitics, corners, sdc, constrained and exceptions pass, and antenna is not applicable. Slack, clocks and electrical are open on the rows above. Faults failed on three own checks that failed without their planted fault: the scan walkers above, and `make check-monitor-fit` without the top's abstract; with the walkers mended, `signoff run --only faults` passes 10 of 11 items and still fails on `monitor_fit_pin`. Record fails because `runs/signoff.csv` still holds r11's figures of an earlier RTL and layout (cell area 6,380.6 um2 there, 9,241.8 um2 now; 1,098,400 um of wire, now 1,668,400 um). No run with `--record` was made on r21.
 - Carried over: the link word registers are not clock gated (review item L5); the tile's view reads the candidate outputs of sectors 3, 5 and 14 up to 23.1 ps optimistic against flat timing (record r19, review item K15); the registers' tree came 82 ps later at SS than in r18 on the same settings, and two runs of the same placement differed (record r20); the cone-sum and configuration-stage mutants are argued unobservable and stay listed.
 
